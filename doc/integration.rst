@@ -1,0 +1,125 @@
+Integration notes
+=================
+
+The WCP block is a hardened ASAP7 macro of one flat level, ``wcp``, timed at
+800 MHz on ``clk`` and 200 MHz on ``hclk``. The processor's x16 CXL port uses
+four copies, one for each x4 link. Its ports, registers and reset behaviour
+are defined in the Interface document, and its sizes and budgets are derived
+in the WCP specification.
+
+Clocks and resets
+-----------------
+
+=============  ===========================  ================
+signal         functional                   scan shift
+=============  ===========================  ================
+``clk``        800 MHz (1.25 ns)            100 MHz (10 ns)
+``hclk``       200 MHz (5.0 ns),            100 MHz (10 ns)
+               asynchronous to ``clk``
+``scan_en``    0                            1
+=============  ===========================  ================
+
+Both resets are synchronized inside the block, on assertion and on release,
+so they may be driven from any clock or none. Each must be held low for at
+least 40 ns, and both clocks must run throughout. The block enters reset only
+at clock edges, so with a clock stopped its outputs keep their values. At
+power-up the outputs are unknown until both clocks have run through a reset.
+
+The resets can be applied alone or together, in any order. A core reset
+closes the requester and link ports from the third ``clk`` edge after
+``rst_n`` falls and drops everything in flight. ``rst_n`` must also reset the
+link layer's transmit side, which discards a partly sent flit. A fabric reset
+alone leaves the core running.
+
+Port timing
+-----------
+
+The port delays are the share of each cycle outside the block, referred to
+the mean clock arrival at the block's port flip-flops:
+
+=========================  ===========  ============  ======================
+ports                      input delay  output delay  clock
+=========================  ===========  ============  ======================
+``req0_*`` to ``req3_*``   560 ps       560 ps        ``clk``
+``lnk_*``                  440 ps       500 ps        ``clk``
+``ahb_*``                  2.0 ns       2.0 ns        ``hclk``
+=========================  ===========  ============  ======================
+
+Minimum delays are zero. The block's timing assumes a BUFx2 driver and a
+10 fF load on each port. All inputs are captured in flip-flops and all
+outputs are driven from them, each close to its pin.
+
+Link credits
+------------
+
+``lnk_wr_credit`` returns one write credit in each cycle it is high. After
+``rst_n`` rises it must stay low until the eighth rising edge of ``clk``, and
+the link layer then grants its full count again. At most 255 credits may be
+outstanding. About 13 credits keep the full write rate when the link layer
+returns each credit in the cycle after it takes the message's last quarter,
+and each further cycle of return delay needs 0.75 credit more.
+
+Pins and layers
+---------------
+
+=====  ==========================================  ===================
+edge   ports                                       layers
+=====  ==========================================  ===================
+west   ``req0_*``, ``req1_*``                      M4, M6
+north  ``req2_*``, ``req3_*``                      M5, M7
+east   ``lnk_*``                                   M6
+south  ``ahb_*``, ``clk``, ``hclk``, ``rst_n``,    M5
+       ``hresetn``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+=====  ==========================================  ===================
+
+Signals inside the block use M1 to M7. One third of the M7 tracks, in a
+regular vertical pattern across the whole block, are left free for the top
+level's buses. The LEF view leaves them free of obstructions, and no pin of
+the block is placed on them. M8 and M9 carry the block's power, so the top
+level routes no signal over the block above M7.
+
+Power
+-----
+
+VDD and VSS are the block's vertical M9 straps, which the LEF view gives as
+its supply pins. The top level's grid connects to each strap. The block's
+static drop budget of 3% per rail is measured from its M9 straps, so the
+drop of the top level's grid up to those straps comes on top and must be
+budgeted at the top. The estimated workload power is about 102 mW, or 162 mA
+at 0.63 V.
+
+Hand-off views
+--------------
+
+The Makefile builds each view from the final database, for the signed-off
+block and again for the ECO database.
+
+===========  =================================================================
+view         content
+===========  =================================================================
+GDS          layout of the block. The kit supplies no layout for the SRAM
+             macros, so they appear as empty cells.
+LEF          abstract with size, pins, M1 to M7 obstructions and M9 supply pins
+Liberty      timing model at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), one file
+             a corner
+netlist      final Verilog netlist, with scan
+SPEF         parasitics extracted from the final layout, one file a corner
+SDC          constraints of the ``func`` and ``shift`` modes
+===========  =================================================================
+
+The ECO database is handed off with a list of the instances that the ECO
+changed.
+
+Scan
+----
+
+Scan is inserted after synthesis, so ``scan_out`` is held at zero in the RTL.
+The netlist has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
+14 hold the ``clk`` flip-flops and chain 15 the ``hclk`` flip-flops, so no
+chain changes clock. Shift runs both clocks at 100 MHz with ``scan_en`` at 1,
+which also opens the clock gates. ASAP7 scan flip-flops have only an
+inverted output, so the data inverts at each stage of a chain, and patterns
+must be generated from the netlist. The reset synchronizers are not on the
+chains, and the resets are controlled from ``rst_n`` and ``hresetn``. Chain
+lengths are given in the WCP specification once measured.
