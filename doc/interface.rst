@@ -323,8 +323,10 @@ Fabric reset
 A fabric reset alone resets the AHB slave and the bridge's ``hclk`` side. The
 core keeps running with its registers and traffic. An AHB access that was in
 progress when ``hresetn`` fell takes effect at most once, and no access is
-made that the bus did not start. The first access after ``hresetn`` rises
-completes normally.
+made that the bus did not start. The slave leaves reset at the third rising
+edge of ``hclk`` after ``hresetn`` rises, and ``ahb_hreadyout`` is high while
+it is in reset. The first address phase may be given at that edge, and that
+access completes normally.
 
 Where requests meet
 -------------------
