@@ -147,7 +147,9 @@ An open entry is closed, and sent as one message, when:
 - a write to its line with other metadata is accepted,
 - fewer than four entries are free (a victim is chosen),
 - ``CTRL.FLUSH`` is written with 1,
-- or at once, when ``CTRL.COMBINE_EN`` is 0.
+- or at once, when ``CTRL.COMBINE_EN`` is 0. The setting applies to writes
+  that reach the combiner after the register write, so every write accepted
+  after the AHB access that cleared it is sent alone.
 
 A closed entry takes no more writes. A line whose byte mask is full is sent as
 MemWr, any other as MemWrPtl with a byte-enable slot. The message carries the
@@ -164,7 +166,10 @@ A fence from requester N completes when every write and read that N sent before
 it has left the combiner: each write's entry has been read for sending, and
 each read has been passed to the packer. From the fence's handshake until it
 completes, ``reqN_ready`` is low, so port N accepts nothing more. The other
-ports continue. A fence completes within 200 cycles of its handshake when
+ports continue. The fence closes the entries of N when it reaches the
+combiner, after N's earlier requests, so a write of another port accepted
+after the fence's handshake may still merge into such an entry. A fence
+completes within 200 cycles of its handshake when
 credits are available and the link layer takes every quarter.
 
 Latency
@@ -320,7 +325,8 @@ After ``rst_n`` rises, ``reqN_ready`` rises within 8 cycles.
 Fabric reset
 ~~~~~~~~~~~~
 
-A fabric reset alone resets the AHB slave and the bridge's ``hclk`` side. The
+A fabric reset alone resets the AHB slave and the bridge's ``hclk`` side,
+from the fourth rising edge of ``hclk`` after ``hresetn`` falls. The
 core keeps running with its registers and traffic. An AHB access that was in
 progress when ``hresetn`` fell takes effect at most once, and no access is
 made that the bus did not start. The slave leaves reset at the third rising
@@ -344,7 +350,8 @@ merge directly behind the allocation of its entry     merged, the byte mask hold
 fence with writes of its port still in the pipeline   the fence closes those entries too
 flush, fence and age close of one entry in one cycle  the entry is sent once
 all entries in use                                    requests wait at the ports, none is lost
-eight reads waiting                                   further reads wait, writes to other lines continue
+eight reads waiting                                   a further read waits at the combiner's input, and
+                                                      the requests behind it wait with it
 credits at zero                                       write messages wait, reads continue
 flit queue full (``lnk_ready`` low)                   the packer and then the combiner wait
 AHB write to ``CTRL.FLUSH`` with traffic              entries open at that cycle are closed, later writes open new ones
