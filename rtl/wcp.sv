@@ -308,7 +308,7 @@ module wcp #(
   logic                 drain_read_release;
   logic                 drain_valid_busy;
   logic [3:0]           drain_held_read_port;
-  logic [5:0]           drain_header_entry;
+  logic [CAM_DEPTH-1:0] drain_header_onehot;
   logic [39:0]          drain_entry_line;
   logic [3:0]           drain_entry_meta;
   logic [11:0]          drain_entry_tag;
@@ -386,7 +386,7 @@ module wcp #(
     .drain_read_release   (drain_read_release),
     .drain_valid_busy     (drain_valid_busy),
     .drain_held_read_port (drain_held_read_port),
-    .drain_header_entry   (drain_header_entry),
+    .drain_header_onehot  (drain_header_onehot),
     .drain_entry_line     (drain_entry_line),
     .drain_entry_meta     (drain_entry_meta),
     .drain_entry_tag      (drain_entry_tag),
@@ -442,7 +442,7 @@ module wcp #(
     .valid_read_en     (valid_drain_read_en),
     .buffer_read_data  (buffer_read_data),
     .valid_read_data   (valid_read_data),
-    .header_entry      (drain_header_entry),
+    .header_onehot     (drain_header_onehot),
     .entry_line        (drain_entry_line),
     .entry_meta        (drain_entry_meta),
     .entry_tag         (drain_entry_tag),

@@ -5,18 +5,21 @@ module wcp_reset_sync (
   output logic rst
 );
 
-  logic meta;
-  logic rst_late;
+  logic run_meta;
+  logic run_port;
+  logic run_late;
 
   // assertion passes through the same two stages as release, so the raw
-  // reset reaches no output without a clock edge
+  // reset reaches no output without a clock edge. The stages hold the
+  // active-low level, so flip-flops that start at zero start in reset.
   always_ff @(posedge clk) begin
-    meta <= ~rst_n;
-    rst_port <= meta;
-    rst_late <= rst_port;
+    run_meta <= rst_n;
+    run_port <= run_meta;
+    run_late <= run_port;
   end
 
-  // rises one edge after rst_port and falls with it
-  assign rst = rst_port & rst_late;
+  // rst_port rises one edge before rst and falls with it
+  assign rst_port = ~run_port;
+  assign rst = ~(run_port | run_late);
 
 endmodule

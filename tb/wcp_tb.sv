@@ -1589,8 +1589,10 @@ module wcp_tb;
     wait_sent(3000);
 
     // R2: every entry in use with credits at zero, then credits returned
+    // the ports and lookup stages hold 11 requests, so 16 more than the
+    // entries must leave some waiting at the ports
     spend_credits();
-    for (int i = 0; i < cam_depth + 8; i++) begin
+    for (int i = 0; i < cam_depth + 16; i++) begin
       void'(write_to(i % 4, new_line(), byte_range(8 * (i % 8), 8 * (i % 8) + 7)));
     end
     wait_cycles(300);
