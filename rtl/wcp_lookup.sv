@@ -434,6 +434,8 @@ module wcp_lookup #(
     .queue_port_busy  (queue_port_busy | drain_held_read_port),
     .pipe_port_busy   (pipe_busy_all),
     .queue_slot_valid (queue_slot_valid),
+    .pipe_empty       (!l1_valid && !l2_valid && !l3_valid),
+    .pass_valid       (l3_valid),
     .entry_valid      (entry_valid),
     .entry_open       (entry_open),
     .entry_tail       (entry_tail),

@@ -34,6 +34,8 @@ module wcp_tracker #(
   input  logic [3:0]           queue_port_busy,
   input  logic [3:0]           pipe_port_busy,
   input  logic [7:0]           queue_slot_valid,
+  input  logic                 pipe_empty,
+  input  logic                 pass_valid,
 
   output logic [CAM_DEPTH-1:0] entry_valid,
   output logic [CAM_DEPTH-1:0] entry_open,
@@ -60,6 +62,21 @@ module wcp_tracker #(
       prefix = prefix | (prefix << step);
     end
     return vector & ~(prefix << 1);
+  endfunction
+
+  function automatic logic [2:0] count_to_four(input logic [CAM_DEPTH-1:0] vector);
+    logic [2:0] part [CAM_DEPTH];
+    logic [3:0] sum;
+    for (int entry = 0; entry < CAM_DEPTH; entry++) begin
+      part[entry] = {2'd0, vector[entry]};
+    end
+    for (int step = 1; step < CAM_DEPTH; step = step * 2) begin
+      for (int entry = 0; entry + step < CAM_DEPTH; entry = entry + 2 * step) begin
+        sum = {1'b0, part[entry]} + {1'b0, part[entry + step]};
+        part[entry] = (sum > 4'd4) ? 3'd4 : sum[2:0];
+      end
+    end
+    return part[0];
   endfunction
 
   logic [CAM_DEPTH-1:0] entry_closed;
@@ -96,6 +113,46 @@ module wcp_tracker #(
     end
   end
 
+  // flush sweep
+  // A flush closes every open entry a second time once each request accepted before
+  // its AHB access completed has passed L3, because such a request can still sit in
+  // a skid buffer or behind an L2 stall when the write arrives. The access completes
+  // within 14 clk cycles of the write at 200 MHz, and at most 11 requests are held
+  // from the ports to L3.
+  localparam logic [4:0] SWEEP_WAIT = 5'd24;
+  localparam logic [3:0] SWEEP_PASSES = 4'd11;
+
+  logic       sweep_active;
+  logic [4:0] sweep_wait;
+  logic [3:0] sweep_passes;
+  logic       sweep_close;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_active <= 1'b0;
+      sweep_wait <= '0;
+      sweep_passes <= '0;
+      sweep_close <= 1'b0;
+    end else if (flush_pending) begin
+      sweep_active <= 1'b1;
+      sweep_wait <= SWEEP_WAIT;
+      sweep_passes <= '0;
+      sweep_close <= 1'b0;
+    end else if (sweep_active && (sweep_wait != 5'd0)) begin
+      sweep_wait <= sweep_wait - 5'd1;
+    end else if (sweep_active) begin
+      if (pass_valid && (sweep_passes != SWEEP_PASSES)) begin
+        sweep_passes <= sweep_passes + 4'd1;
+      end
+      if (pipe_empty || (sweep_passes == SWEEP_PASSES)) begin
+        sweep_active <= 1'b0;
+        sweep_close <= 1'b1;
+      end
+    end else begin
+      sweep_close <= 1'b0;
+    end
+  end
+
   // decoded commands
   logic [CAM_DEPTH-1:0] alloc_onehot;
   logic [CAM_DEPTH-1:0] old_tail_onehot;
@@ -119,7 +176,7 @@ module wcp_tracker #(
   logic [CAM_DEPTH-1:0] victim;
   logic                 close_all;
 
-  assign close_all = flush_pending || !combine_enabled;
+  assign close_all = flush_pending || sweep_close || !combine_enabled;
 
   always_comb begin
     for (int entry = 0; entry < CAM_DEPTH; entry++) begin
@@ -213,10 +270,18 @@ module wcp_tracker #(
   end
 
   // victim choice, a pointer that steps through the entries while few are free
+  // Closed entries free themselves, so victims are closed only while fewer than
+  // four entries are free or closed. More victims would only split open lines.
   (* fsm_encoding = "none" *) logic [5:0] victim_pointer;
   logic       victim_needed;
 
-  assign victim_needed = (free_count < 7'd4);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      victim_needed <= 1'b0;
+    end else begin
+      victim_needed <= (count_to_four(~entry_open) != 3'd4);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
