@@ -8,7 +8,9 @@ Each row below is a fault shown by such a case, with its severity, the fix
 and the test or run that covers it. Rows R1 to R14 come from the first review
 of the plan and rows S1 to S6 from the second. Rows C1 and C2 review the two
 changes to the architecture that followed (C1 the reset scheme, C2 the drain
-choice).
+choice). Row M1 is a fault that the protocol model of the bridge found, and
+rows B1 and B2 are faults that the testbench found in the RTL. Each changed
+the design, so each is listed here with the same columns.
 
 Bench runs are named by their plusargs (``+test=NAME``). ``make model`` runs
 the two Murphi models, and the sign-off checks are named as ``signoff``
@@ -176,8 +178,9 @@ reports them.
        new ones. The queue bypass has the same gap.
      - serious
      - A write that opens an entry depends on every entry of its line that is
-       closed and not yet read, whatever closed it. The bypass is allowed only
-       for an entry with no dependency.
+       closed and not yet read, whatever closed it, as a chain through the
+       line's tail. The bypass is allowed only for an entry with no
+       dependency.
      - ``+test=resources`` (flush after a long stall, then a full write to a
        line with closed data waiting), ``make model``
    * - S3
@@ -249,3 +252,42 @@ reports them.
      - ``make model`` (pipeline model, order and deadlock with the drain
        choice), ``+test=resources``, ``+test=merges`` (random mixes on few
        lines with the drain busy)
+   * - M1
+     - A fabric reset falls during an AHB access. The held address, data and
+       direction are reset, but the ``clk`` side's synchronized request lags
+       the reset and is still high, so the core makes the access with
+       reset-valued words.
+     - serious
+     - The held words are not reset by ``hresetn``. The ``clk`` side copies
+       them only when the synchronized request rises, and each side waits two
+       edges after its reset before it acts on its synchronizers.
+     - ``make model`` (``message_bridge`` passes, ``message_held_words``
+       finds the case with the old rule), ``+test=fabric_reset`` (fabric
+       reset at each phase of an access, no phantom access)
+   * - B1
+     - Every entry is in use and credits are at zero, so writes wait in the
+       skid buffers and behind the L2 stall. A flush closes only the entries
+       open when it reaches the tracker. The waiting writes then open entries
+       after it, and with the age close off four partial writes are never
+       sent.
+     - serious
+     - Each flush is followed by a sweep. After 24 cycles, and once L1 to L3
+       are empty or 11 requests have passed L3, every open entry is closed
+       again. The Interface document states the rule (Combining). The 24-cycle
+       wait assumes ``hclk`` of at least 115 MHz. With a slower ``hclk`` a
+       write accepted just before the access completed can stay open, and no
+       run covers that. Neither model has the sweep.
+     - ``+test=resources`` (flush after every entry in use with zero
+       credits), ``+test=random``
+   * - B2
+     - Many entries are closed and waiting to be sent, with few credits or
+       the drain busy, so fewer than four are free although they will free
+       themselves. The victim pointer closes newly opened entries, and writes
+       that come in pairs to one line leave as two partial lines. No byte or
+       order is wrong, but combining is lost and each half takes a credit and
+       six slots.
+     - minor
+     - Victims are closed only while fewer than four entries are free or
+       closed and waiting to be sent (Interface, Combining). The count is
+       registered, so a victim close acts on the state of two cycles before.
+     - ``+test=resources``, ``+test=random``

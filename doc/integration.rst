@@ -19,6 +19,10 @@ signal         functional                   scan shift
 ``scan_en``    0                            1
 =============  ===========================  ================
 
+The flush rule of the Interface document (Combining) holds for ``hclk`` of
+115 MHz or faster, because a flush waits a fixed number of ``clk`` cycles for
+its AHB access to complete. The minimum reset lengths assume 200 MHz.
+
 Both resets are synchronized inside the block, on assertion and on release,
 so they may be driven from any clock or none. Each must be held low for at
 least 40 ns, and both clocks must run throughout. The block enters reset only

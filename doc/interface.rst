@@ -89,7 +89,9 @@ usual way, for:
 - an address at or above 0x020,
 - any access while the core is in reset (see Resets).
 
-An access that ends with ERROR changes no register.
+The first two are answered on ``hclk`` without reaching the core, so their
+ERROR response starts in the cycle after the address phase whatever the core
+is doing. An access that ends with ERROR changes no register.
 
 Clocks, resets and scan
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -145,8 +147,8 @@ An open entry is closed, and sent as one message, when:
 - a fence from a requester that wrote it is accepted,
 - a read to its line is accepted,
 - a write to its line with other metadata is accepted,
-- fewer than four entries are free (a victim is chosen),
-- ``CTRL.FLUSH`` is written with 1,
+- it is chosen as a victim,
+- a flush closes it,
 - or at once, when ``CTRL.COMBINE_EN`` is 0. The setting applies to writes
   that reach the combiner after the register write, so every write accepted
   after the AHB access that cleared it is sent alone.
@@ -154,6 +156,18 @@ An open entry is closed, and sent as one message, when:
 A closed entry takes no more writes. A line whose byte mask is full is sent as
 MemWr, any other as MemWrPtl with a byte-enable slot. The message carries the
 tag, requester and metadata of the write that opened the entry.
+
+Victims are closed only while fewer than four entries are free or closed and
+waiting to be sent. The block then closes open entries one at a time, in an
+order of its own, so that an entry is free again once the victim has been
+sent. The entry count that starts a victim close is taken two cycles before
+the close.
+
+Writing 1 to ``CTRL.FLUSH`` closes every entry written by a request accepted
+before the AHB access that wrote ``FLUSH`` completed (the ``hclk`` edge at which
+``ahb_hreadyout`` returns high). Entries of writes accepted shortly after that
+edge may be closed too, and later writes open new entries. This holds while
+``hclk`` runs at 115 MHz or faster.
 
 When all entries are in use, or eight reads wait to be sent, the block stops
 accepting until one leaves. A write message waits for a credit. The block may
@@ -163,8 +177,9 @@ Fences
 ~~~~~~
 
 A fence from requester N completes when every write and read that N sent before
-it has left the combiner: each write's entry has been read for sending, and
-each read has been passed to the packer. From the fence's handshake until it
+it has left the combiner. A write has left once its entry has been read out of
+the line buffer into the message register ahead of the packer, and a read once
+the packer has taken it. From the fence's handshake until it
 completes, ``reqN_ready`` is low, so port N accepts nothing more. The other
 ports continue. The fence closes the entries of N when it reaches the
 combiner, after N's earlier requests, so a write of another port accepted
@@ -232,10 +247,18 @@ byte-enable slot, then for a write four data slots D0 to D3. A MemRd is a
 header slot alone. The slots of all messages are placed in the flit's slot
 order H, G1 to G14, and on into the next flit. The slots of one message are
 consecutive in that order, except that the H slot never carries a byte-enable
-or data slot: where a message continues into a new flit, its H slot is empty
+or data slot. Where a message continues into a new flit, its H slot is empty
 and the message goes on in G1. An empty slot is all zeros. Empty slots may
 stand between messages, and the rest of a flit is empty when the block has
 nothing more to place. No flit is sent without a message header.
+
+A quarter holds slots of at most two messages, counting a message that
+continues from the quarter before. The rest of a quarter is empty after its
+second message. A message that would be the second of its quarter is started
+there only if it ends within the flit, and otherwise the rest of the quarter
+is empty and the message starts in the next quarter. A write whose header
+would fall in G12 can likewise be held back to the next flit, which leaves
+G12 to G14 empty.
 
 Header slot (bits of the 16-byte slot, or of the 14-byte H slot counted from
 bit 16 of the lane):
@@ -274,9 +297,11 @@ address  name             access  fields
                                   ``AGE_SCALE`` (reset 4)
 0x008    ``STATUS``       ro      bits 6:0 free entries, bits 11:8 reads waiting,
                                   bits 23:16 write credits held, bits 27:24 fence
-                                  pending for each port
+                                  pending for each port, from the fence's
+                                  handshake until it completes
 0x00C    ``ERRORS``       rw      bits 15:0 reserved opcodes accepted, saturating
-                                  at 0xFFFF; any write clears it
+                                  at 0xFFFF. Any write clears it, and reserved
+                                  opcodes of the clearing cycle count after it.
 0x010    ``WRITES_SENT``  ro      write messages passed to the packer, wrapping
 0x014    ``READS_SENT``   ro      read messages passed to the packer, wrapping
 0x018    ``FLITS_SENT``   ro      flits accepted by the link layer, wrapping
@@ -349,10 +374,13 @@ write to a line with a read waiting                   a new entry, sent after th
 merge directly behind the allocation of its entry     merged, the byte mask holds only the two writes' bytes
 fence with writes of its port still in the pipeline   the fence closes those entries too
 flush, fence and age close of one entry in one cycle  the entry is sent once
+fewer than four entries free or waiting to be sent    open entries are closed as victims, one at a time
 all entries in use                                    requests wait at the ports, none is lost
 eight reads waiting                                   a further read waits at the combiner's input, and
                                                       the requests behind it wait with it
 credits at zero                                       write messages wait, reads continue
 flit queue full (``lnk_ready`` low)                   the packer and then the combiner wait
-AHB write to ``CTRL.FLUSH`` with traffic              entries open at that cycle are closed, later writes open new ones
+AHB write to ``CTRL.FLUSH`` with traffic              entries of requests accepted before the access
+                                                      completed are closed, those of writes accepted
+                                                      shortly after may be, later writes open new ones
 ====================================================  ====================================================

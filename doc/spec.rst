@@ -39,7 +39,8 @@ Units
      - 7,000
    * - tracker and read queue
      - ``wcp_tracker``, ``wcp_read_queue``
-     - entry states, writer sets, age, closes, dependencies, eight waiting reads
+     - entry states, writer sets, age, closes, victim and flush sweep,
+       predecessor chain, eight waiting reads
      - 5,500
    * - line buffer
      - ``wcp_line_buffer``
@@ -55,7 +56,7 @@ Units
      - 6,000
    * - flit queue and output
      - ``wcp_flit_queue``, ``wcp_link_tx``
-     - two parity banks, whole-flit hand-off, output register, credit input
+     - two parity banks, flit header, three-quarter link output, credit input
      - 3,000
    * - control
      - ``wcp_ahb_slave``, ``wcp_cdc_bridge``, ``wcp_regs``
@@ -107,15 +108,30 @@ edge 10, one edge inside the limit of 11 given in the Interface document
 The spare cycle is held for a register on the 512-bit crossing from the line
 buffer to the packer, should placement need one.
 
-The queue bypass is taken only when no other write is ready, a credit is
-held and the closing entry has no dependency. Otherwise the entry waits for
-the drain's choice, which adds at least one cycle.
+The queue bypass is taken only by an allocation with a full mask and no
+dependency, while a credit is held and no other write is ready. Otherwise
+the entry waits for the drain's choice, which adds at least one cycle.
 
-L2 stalls, and holds L1, the arbiter and the ``reqN_ready`` outputs, while no
-entry is free for a miss, while the read queue is full for a read, and in the
-cycle in which the drain takes the byte-valid read port. When fewer than four
-entries are free, one open entry a cycle is closed as a victim, chosen by a
-rotating pointer, so that an entry frees once that victim has drained.
+The drain has three stages: the read address register, the macro outputs
+and the message register beside the line buffer. Its choice loads the
+address register, the macros are read at the next edge, and the message
+register is loaded one edge later, when the entry or read slot is freed.
+
+Stalls
+~~~~~~
+
+L2 stalls, and holds L1, the arbiter and the ``reqN_ready`` outputs, in
+these cases:
+
+- a write, merges included, while no entry is free,
+- a write, while the drain reads the byte-valid macro or holds a partial
+  line's mask at the macro output,
+- a read, while the read queue is full.
+
+A merge stalls with the misses because the decision between merging and
+allocating is made late in L2 (see Forwarding), and a free entry must be at
+hand for either outcome. While stalled, L2 takes in the state changes of the
+request leaving L3, so it decides on current state when it moves on.
 
 Throughput
 ----------
@@ -128,10 +144,11 @@ it has messages to place, so the block sends one flit every four cycles:
   flits a second, or 156.25 flits per 1,000 ``clk`` cycles.
 
 The block therefore has a margin of 1.6 over the link, and in steady traffic
-the link layer takes a quarter in 5 cycles out of 8. A full-line write uses
-five slots of the fifteen in a flit, so at full rate the drain sends 3 write
-messages a flit, or 0.75 a cycle. Partial lines (six slots) and reads (one
-slot) change the count of messages but not the flit rate. The workload run
+the link layer takes a quarter in 5 cycles out of 8. A flit holds three
+full-line writes (15 of 15 slots), so at full rate the drain sends 0.75 write
+messages a cycle. A stream of partial lines packs two messages a flit (12 of
+15 slots) under the placement rules below, and reads take one slot each.
+These change the count of messages but not the flit rate. The workload run
 measures ``flits_per_kcycle`` as the Interface document defines it (at least
 250).
 
@@ -147,9 +164,16 @@ state      meaning
 free       holds nothing
 open       takes merges. At most one entry of a line is open.
 closed     takes no more writes and waits for the drain
-draining   read by the drain. It is freed once its read has completed, so no
-           allocation writes a line that is still being read.
+draining   chosen by the drain. It is freed when its message enters the
+           drain's message register, after its macro reads, so no allocation
+           writes a line that is still being read.
 =========  ====================================================================
+
+Each entry has a CAM row with its line, metadata, tag and port, and tracker
+state: the writer set (one bit for each port), a 6-bit age count, a full
+flag, a tail flag, a predecessor (index and valid bit) and eight read-wait
+bits, one for each read-queue slot. Each read slot holds the entry that it
+waits on (index and valid bit).
 
 A write that hits an open entry of its line with the same metadata is
 merged. Its bytes are written into the data macros with the byte mask, and
@@ -157,11 +181,20 @@ the byte-valid mask becomes the old mask OR the write's mask. The causes of a
 close are listed in the Interface document (Combining).
 
 The lookup reads entry state in L1 and L2, and all state changes are made in
-L3. These are the changes of the lookup and the closes from age, fence, flush,
-combining disable and victim choice, which form one close mask a cycle. L3's
-changes are forwarded into L1 and L2, so a request always sees the latest
-state. A close of an entry that is no longer open changes nothing, so one
+L3. These are the changes of the lookup and the closes from age, fence,
+flush, combining disable and victim choice, which form one close mask a
+cycle. A close of an entry that is no longer open changes nothing, so one
 entry closed by several causes in one cycle is sent once.
+
+Forwarding
+~~~~~~~~~~
+
+L3's changes are forwarded into L1 and L2, so a request always sees the
+latest state. L1 takes the allocation made in L3 into its line and metadata
+compares, and its read-queue compare takes the read pushed in L3. L2 takes
+three results of L3 in the same cycle: its allocation, its close mask, and
+its full test, which comes late in the cycle. A write in L2 whose candidate
+entry is filled by the request in L3 opens a new entry instead of merging.
 
 Byte-valid mask and full test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -169,82 +202,227 @@ Byte-valid mask and full test
 The byte-valid macro is written as a set operation, so its contents do not
 depend on a read. A merge writes all ones with the request's mask as bit mask.
 An allocation writes the request's mask with a full bit mask. The full test in
-L3 uses the macro's read data directly, ORed with the masks of merges to the
-same entry still in flight and with the request's own mask.
+L3 uses the macro's read data directly, ORed with the request's own mask and
+with the mask of a write to the same entry that was in L3 during the read,
+because the read returns the word from before that write.
 
 Each mask in flight carries an allocate flag. The full test ignores the
-macro's read data when this request, or a request forwarded to it, allocated
+macro's read data when this request, or the one forwarded to it, allocated
 the entry, because the macro then still returns the word of the line's
 previous use. Without the flag, a merge directly behind the allocation of an
 entry that last held a full line would close a partial line as full.
 
 The byte-valid read port is shared by merges and by the drain of partial
-lines. The drain wins, and L2 stalls for that cycle.
+lines. The drain wins, and writes stall in L2 meanwhile.
 
-Dependencies
-~~~~~~~~~~~~
+Tail and predecessor chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Same-line order is kept by dependency bits, one for each item waited on:
+The tail of a line is its latest entry that the drain has not yet chosen.
+Same-line order is kept by pointing each new item at the tail:
 
-- a read sets a bit for each entry of its line that is open or closed and not
-  yet read by the drain, and closes the open one,
-- a write that opens an entry sets a bit for each read of its line in the
-  read queue,
-- a write that opens an entry also sets a predecessor bit for each entry of
-  its line that is closed and not yet read by the drain, whatever closed it.
-  This includes the entry that the write itself closes by other metadata.
+- a write that opens an entry takes the line's tail as its predecessor,
+  whatever closed the tail (fence, flush, age, victim, full mask, other
+  metadata or a read), and becomes the new tail,
+- a write that opens an entry also sets a read-wait bit for each read of its
+  line in the read queue,
+- a read waits on the line's tail, and closes the open entry if there is
+  one.
 
-Bits are set from the L1 compare, cleared in L2 and L3 for items that leave
-in those cycles, and cleared whenever an item leaves, so a bit never outlives
-its item. An entry with a dependency does not take the queue bypass.
+The predecessors chain every entry of a line in order of allocation. An
+entry cannot be chosen before its predecessor has left, so a read that waits
+on the tail also waits, through the chain, for every earlier entry of its
+line. A predecessor is cleared when that entry leaves, a read-wait bit when
+that read leaves, and a read's wait when its entry leaves. Items leaving in
+the cycle in which a dependency is set are taken out in L3, so a dependency
+never outlives its item. An entry with a dependency does not take the queue
+bypass.
 
 Drain choice
 ~~~~~~~~~~~~
 
 Closed entries are not queued in the order of their closes. In each cycle
-the drain may choose any closed entry whose dependency bits are all clear and
-for which a credit is held, round-robin among them so that none starves.
-Reads leave from the head of the eight-entry read queue when the head's bits
-are clear. When a write and a read are both ready, the classes alternate.
+the drain may choose any closed entry with no predecessor and no read-wait
+bit, for which a credit is held, round-robin among them so that none starves.
+Reads leave from the head of the eight-entry read queue when the head waits
+on no entry. When a write and a read are both ready, the classes alternate.
 
 Every dependency points to a request accepted earlier. The earliest request
 still waiting therefore has none. If it is a closed entry, it can be chosen at
 once, and if it is a read, it is at the head of the read queue, because reads
 are queued in the order accepted. Something can always leave while credits
 return and the link layer takes quarters, so the dependencies cannot
-deadlock. A close-order queue would add waits that the bits do not show, and
-could deadlock.
+deadlock. A close-order queue would add waits that the dependencies do not
+show, and could deadlock (see Protocol models).
+
+Age, victims and flush
+~~~~~~~~~~~~~~~~~~~~~~
+
+An age tick occurs every 2\ :sup:`AGE_SCALE` cycles, and each open entry
+counts ticks from its allocation, up to 63. An entry closes while its count
+is at or above ``AGE_LIMIT`` (not zero), so lowering the limit closes older
+entries at once.
+
+A victim pointer steps through the entries, one a cycle, while fewer than
+four entries are free or closed and waiting to be sent, and closes the entry
+it lands on if that entry is open. Closed entries free themselves, so they
+count towards the four, and further victims would only split open lines.
+The count is registered, so a victim close acts on the state of two cycles
+before.
+
+A flush closes every open entry two edges after the register write, and
+also the entry allocated at that edge. A request accepted before the AHB
+access completed can still be in a skid buffer, or held behind an L2 stall,
+at that point, and would open an entry after the flush. The flush is
+therefore followed by a sweep, which closes every open entry again:
+
+#. The sweep waits 24 cycles, which covers the access's completion. The
+   acknowledge reaches the ``hclk`` side through two synchronizer stages, and
+   ``ahb_hreadyout`` rises one edge later, at most three ``hclk`` periods
+   after the register write, taken as 3.5 for margin. At 115 MHz that is
+   3.5 x 8.7 ns = 30.4 ns, against 32.5 ns from the register write to the
+   end of the wait.
+#. It then waits until L1 to L3 are empty or 11 requests have passed L3,
+   which covers the eight skid slots and the three stages.
+#. It closes every open entry.
+
+A write accepted after the access completed can therefore have its entry
+closed by the sweep, which the Interface document allows. With ``hclk``
+slower than 115 MHz a write accepted before the completion can be left open.
 
 Arbitration
 ~~~~~~~~~~~
 
-The arbiter keeps an age matrix over the eight skid-buffer slots and grants
-the head whose handshake is oldest. A rotating priority is used only between
-heads accepted in the same cycle, where the Interface document leaves the
-order to the block. Requests therefore reach L1 in the order of their
-handshakes, and the pipeline keeps that order.
+Each requester port hands both of its skid slots to the arbiter. The arbiter
+keeps an age matrix over the eight slots and grants the head whose handshake
+is oldest, and takes it into L1 by one 8-way one-hot select. A rotating
+priority is used only between heads accepted in the same cycle, where the
+Interface document leaves the order to the block. Requests therefore reach
+L1 in the order of their handshakes, and the pipeline keeps that order.
 
 Fences
 ~~~~~~
 
 A fence at the head of port N is granted only when no request of N is in L1,
-L2 or L3. In L3 it closes the open entries that N has written, from a four-bit
-writer set in each entry. The fence then stays pending until no entry with
-writer N is left and no read of N waits, and ``fence_done[N]`` ends it. Other
-ports continue meanwhile.
+L2 or L3. In L3 it closes the open entries that N has written, from the
+writer set of each entry. It completes in the first cycle in which no entry
+with writer N is in use, no read of N is in the read queue, the drain's
+message register holds no read of N, and no request of N is in L1 to L3. So
+each write of N has reached the drain's message register, and each read of N
+has been taken by the packer. ``fence_done[N]`` then ends it. The ``STATUS``
+fence bits come from the ports, which hold them from the fence's handshake to
+``fence_done``. Other ports continue meanwhile.
 
 Protocol models
+---------------
+
+The ordering rules and the AHB bridge are model-checked in Murphi with rumur
+(``make model``, outside CI), at the smallest size at which requests
+collide. Each run is compiled with ``-O2 -mcx16`` and limited to 300 s on
+four threads.
+
+The message model takes each request as one step, in which it is accepted and
+looked up. It has entries with their states, byte lanes, writer sets and
+dependencies, the read queue, the drain choice, write credits, a link layer
+and a memory, and the register writes (flush, combining off and on). These
+are applied at once, or through the bridge's four-phase handshake with a
+core reset and a fabric reset at any point. A message that a state does not
+expect is an error. Its size is two ports, two lines, two entries, one read
+slot, one credit, a link that holds one message, two requests a port, one
+AHB access and one reset of each kind.
+
+The pipeline model runs L1 to L3 cycle by cycle with the CAM, the state
+table, the one-cycle byte-valid memory, the forwarding paths, every close
+source in every cycle, the stalls, the dependencies, the queue bypass and the
+drain choice. Its size is two ports, two lines, two entries, one read slot,
+one credit, three requests in all and at most one register write.
+
+Both models check:
+
+- same-line order (no request leaves ahead of an earlier one to its line),
+- data (no stale byte is sent, and memory ends equal to a golden copy),
+- that no fence completes before an earlier request of its port has left,
+- that credits are conserved and one entry of a line at most is open,
+- progress, as liveness in the message model and in the pipeline model as a
+  bound (something moves within four cycles).
+
+The pipeline model also checks that the byte mask sent equals the bytes
+written, and that every merge, allocation and drain read finds its entry in
+the expected state. With the bridge, the message model checks that no
+access is made twice, or with reset-valued words, that OKAY is never given
+for an access not made, and that ERROR is never given for one that took
+effect. It also checks that no dependency points to a free entry or read
+slot.
+
+Runs
+~~~~
+
+The runs reported below took 12 minutes in all on four threads. A run with
+an old rule must find its counterexample.
+
+======================  ==============================================  ==========  =========  ======
+run                     size or rule changed                            result      states     time
+======================  ==============================================  ==========  =========  ======
+``message``             as above                                        pass        3,491,908  114 s
+``message_two_reads``   read queue of two, no core reset                pass        2,219,510  95 s
+``message_bridge``      bridge, one request a port, two AHB accesses    pass        863,075    23 s
+``pipeline``            as above                                        pass        3,515,044  195 s
+``pipeline_case1``      no allocate flag on masks in flight             case 1      623,929    11 s
+``pipeline_case2``      predecessor only on an entry the write closes   case 2      418,618    8 s
+``message_case2``       predecessor only on an entry the write closes   case 2      2,320      0 s
+``message_case3``       closes drained in close order, two read slots   case 3      4,407,648  223 s
+``message_held_words``  bridge, held words reset by ``hresetn``         case 4      2,633      0 s
+======================  ==============================================  ==========  =========  ======
+
+Counterexamples
 ~~~~~~~~~~~~~~~
 
-The ordering rules are model-checked in Murphi with rumur (``make model``,
-outside CI). The message model has two requesters, two lines, two entries, a
-read queue of one, write credits and the AHB bridge's handshake across both
-resets. The pipeline model has the lookup stages, the CAM, the state table,
-the one-cycle byte-valid memory, the forwarding paths, all close sources in
-each cycle, the stalls, the dependency bits and the drain choice, cycle by
-cycle. Both check ownership, byte data, same-line order, fence completion and
-deadlock. Their state counts and run times are listed at the end of this
-document.
+Each counterexample of an old rule is now a case of the testbench.
+
+=====  ==========================================================================  ===========================
+case   counterexample                                                              bench run
+=====  ==========================================================================  ===========================
+1      A merge directly behind the allocation of an entry that last held a full    ``+test=merges``
+       line ORs in the old word, and a partial line leaves as full.
+2      A flush closes a line's entry. A full write to the line opens an entry      ``+test=resources``
+       with no dependency, and the new data leaves ahead of the old.
+3      With closed entries drained in close order, a write's entry waits for a     ``+test=resources``
+       read, the read waits behind a read of another line, and that read waits
+       for an entry queued behind the first. The model reports a liveness
+       failure.
+4      A fabric reset during an AHB access clears the held words, while the        ``+test=fabric_reset``
+       ``clk`` side still sees the synchronized request high and makes the
+       access with reset-valued words.
+=====  ==========================================================================  ===========================
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The message model:
+
+- takes acceptance and lookup in one step, so arbitration, and with it the
+  handshake order between ports, is not modelled,
+- carries no read data, and checks read order by sequence number,
+- covers the victim close by an age close allowed at any time,
+- has a link that holds one message and one credit,
+- takes reset lengths as release conditions, not cycle counts,
+- has no reserved opcodes and no empty masks,
+- checks the bridge with one request a port, because the bridge with two
+  requests a port ran past 400 s at 39 million states.
+
+The pipeline model has no resets and no bridge, three requests, one credit,
+one read slot and at most one register write. It has no separate L1 compare
+and no skid buffers, lets any open entry age in any cycle, and has two ports
+and two lines. Its deadlock check is a progress bound, not a liveness proof.
+The read queue of two is checked only without a core reset, case 3 only in
+the message model, and ``COMBINE_EN`` returning to 1 never.
+
+Both models keep a predecessor bit for every waiting entry of a line, and a
+read's wait on every entry of its line, where the RTL keeps one index to the
+line's tail. The chain gives the same order by the argument in Tail and
+predecessor chain, and the testbench covers it. Neither model has the flush
+sweep. A flush in the models closes every open entry at once, and the sweep's
+timing rests on the bench runs ``+test=resources`` and ``+test=random``.
 
 Flit format and packer
 ----------------------
@@ -257,28 +435,77 @@ a byte-enable slot for a partial line, and four data slots. A read is a
 header slot alone. The bit layout is given in the Interface document (Flit
 format).
 
-The slot choice for the next quarter is a one-cycle loop over narrow state
-(slots left in the current message, pending byte-enable slot, slot index). It
-writes registered one-hot selects, replicated by lane, which drive the 512-bit
-placement mux in the next cycle. The packer sends no flit without a
-message header, and it closes a partly filled flit when it has nothing more
-to place.
+The packer takes messages into a two-entry input buffer. The slot choice for
+the next quarter is a one-cycle loop over narrow state (slot index within the
+current message, quarter index, header count) and the first two messages of
+the buffer. It writes registered one-hot selects, replicated by lane, which
+drive the 512-bit placement mux in the next cycle. The choice is computed for
+each kind of arriving message (none, full, partial, read), and the message's
+own flags pick the result last, because they arrive from the drain across the
+block.
+
+Placement
+~~~~~~~~~
+
+- A quarter holds slots of at most two messages, the current one and the
+  next.
+- The next message is never carried over into a new flit. Where it would not
+  end within the flit, the rest of the quarter is left empty.
+- A write whose header would fall at G12 is started only when another
+  message is in hand, because that message gives the next flit its header. The
+  write goes on from G1 of the next flit, with H empty.
+- A quarter of an open flit is written in each cycle that the flit queue
+  allows, with empty lanes when nothing is in hand, which closes a partly
+  filled flit. A message that arrives during the close is placed in the
+  remaining quarters.
+- A new flit is started only for a message, and only while the flit queue
+  holds fewer than 32 flits.
+
+Full lines therefore pack three messages a flit, and a stream of partial
+lines two. A flit is never sent without a message header.
+
+Flit queue and header
+~~~~~~~~~~~~~~~~~~~~~
 
 The flit queue holds even flits in bank 0 and odd flits in bank 1, 16 flits
 a bank. Each bank is two single-port 64x256 macros side by side. At full rate
-the packer writes one bank while the output reads the other. The output reads
-a flit only after its four quarters are written, and its first read is started
-from the packer's quarter-3 write command, one edge after that write. Each
-bank is arbitrated in each cycle. The output's read wins, and the packer and
-drain hold for that cycle. The packer stops while the queue holds 32 flits.
+the packer writes one bank while the output reads the other. A flit becomes
+readable at the edge that writes its quarter 3, so its first read follows one
+edge later. Each bank is arbitrated in each cycle. The output's read wins,
+and the packer holds for that cycle. A flit's place is freed when its
+quarter-3 read is issued.
+
+The packer writes zeros in bits 15:0 of the H lane, because the header count
+is known only once the flit is complete. The flit queue keeps the header
+count of each flit in a 32 x 4-bit array, written with quarter 3, and
+inserts the flit header (sequence number, count, 1) as quarter 0 leaves the
+macros. The sequence number counts the flits read from the queue.
+
+Link output
+~~~~~~~~~~~
+
+The link output holds three quarters: ``lnk_data`` and a two-entry buffer
+behind it. The flit queue issues a read only with room for its quarter, and
+a quarter read goes straight to ``lnk_data`` when that register is free.
+From a flit-queue write to the transfer of that quarter at the link port is
+exactly six edges, with ``lnk_ready`` high and the flit read at once.
+Quarter 1 of a lone full-line write is written at edge 10 and transferred at
+edge 16.
+
+``lnk_ready`` reaches the packer's flip-flops through about ten cells (room
+for a read, bank arbitration, packer start). This eats into the 0.77 ns
+budget of the link input. A third buffer entry would let the read be
+decided without ``lnk_ready``, which cuts the path to about three cells, and
+is the fix if the path does not close.
 
 Write credits
 -------------
 
 The drain holds an 8-bit credit counter. It adds one for each cycle in
 which ``credit_return`` is high and takes one for each write message it
-chooses. At full rate the loop from a credit's use to its return is about 17
-cycles, estimated from the pipeline:
+chooses. A return and a choice in the same cycle leave the count unchanged,
+and the count saturates at 255. At full rate the loop from a credit's use to
+its return is about 17 cycles, estimated from the pipeline:
 
 ==================================================================  ======
 step                                                                cycles
@@ -296,7 +523,7 @@ At 0.75 write messages a cycle, 16.5 x 0.75 = 12.4, so 13 credits keep the
 full rate when the link layer returns each credit in the cycle after it takes
 the message's last quarter. Each further cycle of return delay in the link
 layer needs 0.75 credit more. Fewer credits lower the write rate but lose
-no message. The counter holds at most 255.
+no message.
 
 After ``rst_n`` rises, the block's logic leaves reset at the second or third
 edge, and the credit flip-flop at the pin and the counter count from then on.
@@ -341,17 +568,37 @@ which is synchronized into the other.
 The bridge uses a four-phase level handshake. The ``hclk`` side holds address,
 data and direction stable and raises a request. The ``clk`` side synchronizes
 the request in two stages, performs the access and raises an acknowledge, and
-both levels then return low. The held words are read only while the
-synchronized request is high. The ``clk`` side acts only on a request rise
+both levels then return low. The ``clk`` side acts only on a request rise
 that follows a low it has seen since its own reset, so no access is repeated
 or invented across a reset of either side. While the core is in reset, the
-``hclk`` side ends a pending access with ERROR.
+``hclk`` side ends a pending access with ERROR. Accesses of the wrong size,
+alignment or an address at or above 0x020 are answered by the slave on
+``hclk`` alone, with the usual two-cycle ERROR response, and never cross.
+
+The held words (address, data and direction) are not reset by ``hresetn``.
+A fabric reset during an access would otherwise clear them while the ``clk``
+side, whose synchronized request lags the reset, still sees the request high
+and makes the access with the cleared words. The ``clk`` side copies them
+into its register words when the synchronized request rises. The read data
+is held on the ``clk`` side in the same way while the acknowledge crosses,
+and is taken into ``ahb_hrdata`` when it arrives. These two are the only data
+crossings. Both are held stable and qualified by a synchronized level, and
+both are constrained by ``set_max_delay`` rather than cut.
+
+After its own reset each side waits two edges before it acts on its
+synchronizers, because their outputs hold reset values until both stages
+carry samples.
 
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
 
 ``wcp_reset_sync`` synchronizes both assertion and release, so no output
-changes except at a clock edge. For the core it gives ``rst_port``, which
+changes except at a clock edge. It is three flip-flops in a row that carry
+the active-low level (``run_meta``, ``run_port``, ``run_late``), so
+flip-flops that start at zero start in reset. ``rst_port`` is the inverse of
+``run_port``, and ``rst`` is ``rst_port`` while ``run_late`` is also low.
+These are the only flip-flops outside the scan chains. For the core it gives
+``rst_port``, which
 clears ``reqN_ready`` and ``lnk_valid`` from their flip-flops at the third
 ``clk`` edge after ``rst_n`` falls, and ``rst`` one edge later for the logic
 behind. No port can then accept a transfer while the logic behind it is in
@@ -609,6 +856,4 @@ smallest credit count that keeps 250 flits         not yet measured
 power at the workload                              not yet measured
 static IR drop, worst of VDD and VSS               not yet measured
 scan chain lengths                                 not yet measured
-message model, states and run time                 not yet run
-pipeline model, states and run time                not yet run
 =================================================  ======================================
