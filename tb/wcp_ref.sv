@@ -131,6 +131,7 @@ package wcp_ref_pkg;
     int        message_last_quarter[int];
     bit        message_in_h[int];
     longint    accept_cycle_of_key[int];
+    request_t  request_of_key[int];
     int        messages_on_line[bit [39:0]];
     int        last_message_keys[$];
     int        last_message_size;
@@ -186,6 +187,9 @@ package wcp_ref_pkg;
 
     function void accept(request_t r);
       accept_cycle_of_key[r.key] = r.cycle;
+      if (r.opcode == OPCODE_WRITE || r.opcode == OPCODE_READ) begin
+        request_of_key[r.key] = r;
+      end
       case (r.opcode)
         OPCODE_RESERVED: begin
           reserved_count++;
@@ -232,6 +236,46 @@ package wcp_ref_pkg;
 
     function bit is_sent(int key);
       return message_of_key.exists(key);
+    endfunction
+
+    // a request that every state of its line still holds has not been sent
+    function bit surely_unsent(int key);
+      bit [39:0] line;
+      line_states alternatives;
+      if (!request_of_key.exists(key)) begin
+        return 0;
+      end
+      line = request_of_key[key].line;
+      if (!lines.exists(line)) begin
+        return 0;
+      end
+      alternatives = lines[line];
+      foreach (alternatives.states[s]) begin
+        bit found;
+        found = 0;
+        foreach (alternatives.states[s].items[i]) begin
+          if (alternatives.states[s].items[i].key == key) begin
+            found = 1;
+          end
+        end
+        if (!found) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    function longint earliest_of_last_message();
+      longint earliest;
+      earliest = -1;
+      foreach (last_message_keys[i]) begin
+        longint accepted;
+        accepted = accept_cycle_of_key[last_message_keys[i]];
+        if (earliest < 0 || accepted < earliest) begin
+          earliest = accepted;
+        end
+      end
+      return earliest;
     endfunction
 
     function bit same_message(int first_key, int second_key);

@@ -22,6 +22,7 @@ module wcp_tb;
   localparam int GENERATOR_OFF = 0;
   localparam int GENERATOR_RANDOM = 1;
   localparam int GENERATOR_WORKLOAD = 2;
+  localparam int GENERATOR_RESERVED = 3;
 
   localparam int LINK_ALWAYS = 0;
   localparam int LINK_DUTY = 1;
@@ -220,6 +221,9 @@ module wcp_tb;
   longint  fence_done_cycle [4];
   int      fence_bound;
   longint  fence_latency_max;
+  int      port_outstanding [4][$];
+  int      fence_keys [4][$];
+  longint  fence_keys_cycle [4];
 
   // combining disabled between these cycles
   longint  single_from;
@@ -234,6 +238,10 @@ module wcp_tb;
   int      ahb_last_wait;
   bit      combine_enabled;
   bit      background_done;
+
+  // writes accepted while a flush is watched
+  bit      watch_writes;
+  int      watched_writes [$];
 
   // random numbers
   function automatic int unsigned random32();
@@ -351,6 +359,10 @@ module wcp_tb;
     logic [39:0] line;
     logic [3:0] meta;
     s.delay = 0;
+    if (generator[port] == GENERATOR_RESERVED) begin
+      s.request = new_request(port, OPCODE_RESERVED, fresh_line, '1, '0);
+      return s;
+    end
     if (generator[port] == GENERATOR_WORKLOAD) begin
       line = new_line();
       if (chance(15)) begin
@@ -513,6 +525,8 @@ module wcp_tb;
       for (int p = 0; p < 4; p++) begin
         fence_open[p] = 0;
         ready_seen[p] = 0;
+        port_outstanding[p].delete();
+        fence_keys[p].delete();
       end
     end
     if (rst_n && core_in_reset) begin
@@ -532,6 +546,7 @@ module wcp_tb;
     end else begin
       write_messages_received++;
     end
+    check_fence_order(m);
     if (single_from >= 0 && model.last_message_size > 1) begin
       foreach (model.last_message_keys[i]) begin
         longint accepted;
@@ -543,6 +558,37 @@ module wcp_tb;
         end
       end
     end
+  endfunction
+
+  // Messages leave the combiner in link order. Whatever a port sent before a fence has left
+  // the combiner when the fence completes, so it is on the link before any message that
+  // holds only requests accepted after the completion.
+  function automatic void check_fence_order(message_t m);
+    longint earliest;
+    earliest = model.earliest_of_last_message();
+    for (int p = 0; p < 4; p++) begin
+      if (fence_keys[p].size() > 0 && earliest > fence_keys_cycle[p]) begin
+        foreach (fence_keys[p][i]) begin
+          if (model.surely_unsent(fence_keys[p][i])) begin
+            fail($sformatf("%s, accepted after the fence of port %0d completed at edge %0d, sent ahead of %s",
+                           describe_message(m), p, fence_keys_cycle[p],
+                           describe_request(model.request_of_key[fence_keys[p][i]])));
+            break;
+          end
+        end
+        fence_keys[p].delete();
+      end
+    end
+  endfunction
+
+  function automatic void prune_outstanding(int port);
+    int kept[$];
+    foreach (port_outstanding[port][i]) begin
+      if (model.surely_unsent(port_outstanding[port][i])) begin
+        kept.push_back(port_outstanding[port][i]);
+      end
+    end
+    port_outstanding[port] = kept;
   endfunction
 
   function automatic void observe_requests();
@@ -583,6 +629,10 @@ module wcp_tb;
         if (latency > fence_latency_max) begin
           fence_latency_max = latency;
         end
+        prune_outstanding(p);
+        fence_keys[p] = port_outstanding[p];
+        fence_keys_cycle[p] = edge_count;
+        port_outstanding[p].delete();
         if (latency < 1) begin
           fail($sformatf("req%0d_ready high in the cycle after a fence handshake", p));
         end
@@ -600,6 +650,15 @@ module wcp_tb;
         r.cycle = edge_count + 1;
         if (rst_n) begin
           model.accept(r);
+          if (r.opcode == OPCODE_WRITE && watch_writes) begin
+            watched_writes.push_back(r.key);
+          end
+          if (r.opcode == OPCODE_WRITE || r.opcode == OPCODE_READ) begin
+            port_outstanding[p].push_back(r.key);
+            if (port_outstanding[p].size() > 512) begin
+              prune_outstanding(p);
+            end
+          end
           if (r.opcode == OPCODE_FENCE) begin
             fence_open[p] = 1;
             fence_cycle[p] = r.cycle;
@@ -1054,7 +1113,8 @@ module wcp_tb;
     register_expect(ADDRESS_WRITES_SENT, 32'(write_messages_received), "WRITES_SENT");
     register_expect(ADDRESS_READS_SENT, 32'(read_messages_received), "READS_SENT");
     register_expect(ADDRESS_FLITS_SENT, 32'(flits_received), "FLITS_SENT");
-    register_expect(ADDRESS_ERRORS, 32'(reserved_expected), "ERRORS");
+    register_expect(ADDRESS_ERRORS, (reserved_expected > 65535) ? 32'h0000_FFFF : 32'(reserved_expected),
+                    "ERRORS");
   endtask
 
   task automatic finish_run();
@@ -1369,6 +1429,41 @@ module wcp_tb;
     end
     expect_sent(third, "empty mask");
 
+    // metadata compare in every entry: each entry is opened in turn with all metadata bits
+    // at one value, then takes a write of the same metadata and one that differs in one bit
+    wait_sent(600);
+    wait_cycles(40);
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [39:0] entry_lines [$];
+      int openers [$];
+      int merges [$];
+      int strangers [$];
+      logic [3:0] meta;
+      meta = (pass == 0) ? 4'hF : 4'h0;
+      for (int i = 0; i < cam_depth - 5; i++) begin
+        entry_lines.push_back(new_line());
+        openers.push_back(write_to(i % 4, entry_lines[i], byte_range(0, 7), 0, meta));
+      end
+      wait_ports_idle(2000);
+      wait_cycles(10);
+      for (int i = 0; i < cam_depth - 5; i++) begin
+        merges.push_back(write_to((i + 1) % 4, entry_lines[i], byte_range(8, 15), 0, meta));
+      end
+      wait_ports_idle(2000);
+      wait_cycles(10);
+      for (int i = 0; i < cam_depth - 5; i++) begin
+        strangers.push_back(write_to((i + 2) % 4, entry_lines[i], byte_range(16, 23), 0, meta ^ (4'd1 << (i % 4))));
+      end
+      wait_ports_idle(2000);
+      wait_cycles(10);
+      flush();
+      wait_sent(1000);
+      foreach (openers[i]) begin
+        expect_together(openers[i], merges[i], "metadata compare, equal values");
+        expect_apart(merges[i], strangers[i], "metadata compare, one bit apart");
+      end
+    end
+
     // R10: random mixes on four lines while the drain is busy
     set_age(3, 2);
     set_profile(4, 25, 3, 10, 2, 30);
@@ -1417,6 +1512,23 @@ module wcp_tb;
       wait_cycles(40);
       expect_sent(first, "R7");
       expect_sent(second, "R7");
+    end
+
+    // a fence closes its port's writes in every entry
+    for (int p = 0; p < 4; p++) begin
+      int port_writes [$];
+      wait_sent(600);
+      for (int i = 0; i < cam_depth - 5; i++) begin
+        port_writes.push_back(write_to(p, new_line(), byte_range(i % 64, i % 64)));
+      end
+      wait_ports_idle(400);
+      wait_cycles(10);
+      void'(fence_on(p, 0));
+      wait_fence_done(p, 400);
+      wait_cycles(60);
+      foreach (port_writes[i]) begin
+        expect_sent(port_writes[i], "fence over every entry");
+      end
     end
 
     // writes of another port behind a fence, and of the fencing port after it
@@ -1525,6 +1637,42 @@ module wcp_tb;
       end
     end
     wait_sent(600);
+
+    // A flush under traffic closes every entry written before its AHB access completed.
+    // Nothing else closes a partial line here, so each such write must be sent while new
+    // writes keep the lines open.
+    set_age(0, 4);
+    set_profile(24, 0, 0, 0, 2, 20);
+    profile_pair_pct = 40;
+    set_generators(GENERATOR_RANDOM);
+    for (int trial = 0; trial < 4; trial++) begin
+      longint flush_edge;
+      int earlier_writes [$];
+      watched_writes.delete();
+      watch_writes = 1;
+      wait_cycles(80 + random_below(60));
+      flush();
+      flush_edge = edge_count;
+      watch_writes = 0;
+      foreach (watched_writes[i]) begin
+        if (model.accept_cycle_of_key[watched_writes[i]] <= flush_edge) begin
+          earlier_writes.push_back(watched_writes[i]);
+        end
+      end
+      wait_cycles(300);
+      foreach (earlier_writes[i]) begin
+        if (model.surely_unsent(earlier_writes[i])) begin
+          fail($sformatf("flush at edge %0d left %s unsent", flush_edge,
+                         describe_request(model.request_of_key[earlier_writes[i]])));
+          break;
+        end
+      end
+    end
+    set_generators(GENERATOR_OFF);
+    profile_pair_pct = 20;
+    wait_ports_idle(1000);
+    flush();
+    wait_sent(1000);
   endtask
 
   task automatic run_resources();
@@ -1556,6 +1704,32 @@ module wcp_tb;
     end
     foreach (writes[i]) begin
       expect_unsent(writes[i], "write without credit");
+    end
+
+    // reads to lines with nothing waiting take one lookup each cycle
+    begin
+      longint first_handshake;
+      longint last_handshake;
+      reads.delete();
+      for (int i = 0; i < 32; i++) begin
+        reads.push_back(read_to(i % 4, new_line()));
+      end
+      wait_ports_idle(200);
+      first_handshake = model.accept_cycle_of_key[reads[0]];
+      last_handshake = first_handshake;
+      foreach (reads[i]) begin
+        if (model.accept_cycle_of_key[reads[i]] > last_handshake) begin
+          last_handshake = model.accept_cycle_of_key[reads[i]];
+        end
+      end
+      $display("resources: 32 reads accepted in %0d cycles", last_handshake - first_handshake + 1);
+      if (last_handshake - first_handshake + 1 > 32) begin
+        fail($sformatf("32 reads took %0d cycles to be accepted", last_handshake - first_handshake + 1));
+      end
+      wait_cycles(40);
+      foreach (reads[i]) begin
+        expect_sent(reads[i], "read burst");
+      end
     end
 
     // eight reads waiting fill the read queue
@@ -1605,6 +1779,20 @@ module wcp_tb;
     end
     credit_hold = 0;
     wait_ports_idle(3000);
+
+    // victims leave four entries free once the block is idle, also after a stream of new
+    // lines that keeps the victim choice stepping through every entry
+    for (int round = 0; round < 2; round++) begin
+      wait_cycles(300);
+      register_read(ADDRESS_STATUS, value);
+      if (value[6:0] < 7'd4) begin
+        fail($sformatf("STATUS reads %h, %0d entries free with the block idle", value, value[6:0]));
+      end
+      for (int i = 0; i < 2 * cam_depth && round == 0; i++) begin
+        void'(write_to(i % 4, new_line(), byte_range(8 * (i % 8), 8 * (i % 8) + 3)));
+      end
+      wait_ports_idle(3000);
+    end
     flush();
     wait_sent(4000);
 
@@ -1628,6 +1816,29 @@ module wcp_tb;
     expect_unsent(first, "second review case 2");
     credit_hold = 0;
     wait_sent(4000);
+
+    // A full-line merge closes an entry that depends on a waiting entry of its line. The
+    // credits come back at a swept distance before the merge reaches the combiner.
+    for (int offset = 0; offset < 12; offset++) begin
+      int opener;
+      int blocked;
+      int full;
+      spend_credits();
+      stall_expected = 1;
+      line_a = new_line();
+      void'(write_to(0, line_a, byte_range(0, 7), 0, 4'd0));
+      void'(read_to(0, line_a, 0, 4'd0));
+      blocked = write_to(0, line_a, byte_range(16, 23), 0, 4'd0);
+      opener = write_to(0, line_a, byte_range(24, 31), 0, 4'd1);
+      wait_cycles(30);
+      credit_hold = 0;
+      wait_cycles(offset);
+      full = write_to(1, line_a, '1, 0, 4'd1);
+      wait_sent(600);
+      expect_apart(blocked, opener, "full merge behind a waiting entry");
+      expect_together(opener, full, "full merge behind a waiting entry");
+    end
+    stall_expected = 0;
 
     // credits at 255
     grant_credits(255 - credit_total);
@@ -1828,6 +2039,37 @@ module wcp_tb;
     end
     ahb_back_to_back(1'b0, ADDRESS_ID, 32'h0, 1'b1, ADDRESS_AGE, AGE_RESET, value);
     register_expect(ADDRESS_AGE, AGE_RESET, "back-to-back write");
+
+    // ERRORS saturates at 0xFFFF, with four reserved opcodes in a cycle around the limit
+    register_write(ADDRESS_ERRORS, 32'd0);
+    reserved_expected = 0;
+    set_generators(GENERATOR_RESERVED);
+    while (reserved_expected < 65535 - 600) begin
+      @(tick);
+    end
+    set_generators(GENERATOR_OFF);
+    wait_ports_idle(100);
+    wait_cycles(10);
+    register_expect(ADDRESS_ERRORS, 32'(reserved_expected), "ERRORS below saturation");
+    set_generators(GENERATOR_RESERVED);
+    while (reserved_expected < 65535 + 40) begin
+      @(tick);
+    end
+    set_generators(GENERATOR_OFF);
+    wait_ports_idle(100);
+    wait_cycles(10);
+    $display("registers: %0d reserved opcodes accepted", reserved_expected);
+    register_expect(ADDRESS_ERRORS, 32'h0000_FFFF, "ERRORS saturated");
+    void'(reserved_on(0));
+    void'(reserved_on(1));
+    void'(reserved_on(2));
+    void'(reserved_on(3));
+    wait_ports_idle(100);
+    wait_cycles(10);
+    register_expect(ADDRESS_ERRORS, 32'h0000_FFFF, "ERRORS held at saturation");
+    register_write(ADDRESS_ERRORS, 32'h0000_FFFF);
+    reserved_expected = 0;
+    register_expect(ADDRESS_ERRORS, 32'd0, "ERRORS cleared from saturation");
 
     // counters against the traffic sent
     set_profile(10, 20, 0, 30, 1, 30);
@@ -2121,6 +2363,7 @@ module wcp_tb;
     ahb_busy = 0;
     ahb_idle_cycles = 0;
     combine_enabled = 1;
+    watch_writes = 0;
     lnk_ready = 1'b0;
     lnk_wr_credit = 1'b0;
     scan_en = 1'b0;
@@ -2159,6 +2402,7 @@ module wcp_tb;
       fence_open[p] = 0;
       fence_cycle[p] = 0;
       fence_done_cycle[p] = 0;
+      fence_keys_cycle[p] = 0;
       ready_seen[p] = 0;
     end
     model = new();
