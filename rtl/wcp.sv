@@ -2,7 +2,7 @@
 // The scan inputs are joined when the chains are stitched after synthesis.
 /* verilator lint_off UNUSEDSIGNAL */
 module wcp #(
-  parameter int CAM_DEPTH = 64
+  parameter int CAM_DEPTH = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,0 +1,87 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD)
+set project $::env(PROJECT_ROOT)
+source $project/flow/settings.tcl
+
+# libraries at the slow and fast corners
+# The kit's Liberty has arcs from output pins (STA-1212) and fast-corner arcs missing at the slow
+# corner (STA-1111), and each macro library is read once for each corner (STA-1140).
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1140
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    foreach vt {LVT RVT SLVT} {
+        foreach lib [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                         OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+                         SEQ_${vt}_${tag}_nldm_220123.lib] {
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$lib
+        }
+    }
+    # the macros have a typical view only, used at both corners
+    read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib
+    read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
+}
+
+proc read_stage {name} {
+    read_db $::build/$name.odb
+    source $::platform/setRC.tcl
+}
+
+# Reads the SDC and stops on any warning from it, so that a name matching nothing fails the
+# stage.
+proc read_constraints {} {
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $::project/constraints/func.sdc} message]
+    set output [sta::redirect_string_end]
+    puts -nonewline $output
+    if {$failed || [regexp {WARNING|ERROR} $output]} {
+        error "constraints/func.sdc does not read cleanly: $message"
+    }
+}
+
+proc check_constraints {} {
+    sta::redirect_string_begin
+    check_setup -verbose
+    set output [sta::redirect_string_end]
+    puts -nonewline $output
+    if {[string trim $output] ne ""} {
+        error "check_setup found unconstrained or unclocked logic"
+    }
+}
+
+# Follows a clock pin back through clock gates, buffers and inverters to its port.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        set next [$inst findITerm $input]
+        if {$next eq "NULL"} {
+            break
+        }
+        set net [$next getNet]
+    }
+    error "clock pin of [[$iterm getInst] getName] reaches no port"
+}
+
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}

@@ -1,0 +1,41 @@
+source $::env(PROJECT_ROOT)/flow/load.tcl
+read_stage 2_floorplan
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid: M1 rails, M8 and M9 straps, block pins on M9
+# Each M9 pair is centred in the free M7 tracks of its period. The stacks from the M9 straps
+# reach the rails at every crossing, so that no M2 follow-pin is needed. The M8 straps are narrow
+# and lie midway between two rails, because pdngen drops every stack that an M8 strap covers.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+    -pitch $m8_pitch -offset [expr {0.405 - $m8_width / 2}]
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_spacing - $strap_width}] \
+    -pitch $m7_period -offset [expr {($m7_period - $m7_reserved - $strap_spacing - $strap_width) / 2}]
+add_pdn_connect -grid core -layers {M1 M9} -max_columns $stack_columns
+add_pdn_connect -grid core -layers {M8 M9}
+
+# macro supply pins on M4, joined to the M9 straps that cross them
+define_pdn_grid -name macros -macro -cells {fakeregfile_64x64 fakeram7_64x256} -voltage_domains CORE \
+    -halo {0 0 0 0}
+add_pdn_connect -grid macros -layers {M4 M9}
+
+pdngen
+
+# every supply shape and pin in one piece
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
+
+write_db $build/3_pdn.odb
