@@ -41,7 +41,8 @@ place: $(BUILD)/5_place.odb
 report: $(BUILD)/reports/place_timing.txt
 
 check_floorplan: $(BUILD)/5_place.odb
-	openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+	CHECK_PART=floorplan openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+	CHECK_PART=placed openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl 2>&1 | tee -a $(BUILD)/logs/check_floorplan.log
 
 # synthesis
 $(BUILD)/synth.stamp: $(RTL_FILES) $(MODEL_FILES) FORCE

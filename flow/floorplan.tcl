@@ -70,7 +70,7 @@ proc snap {value grid} {
 }
 
 # supply strap pairs on M9, one per M7 period, centred in the unreserved tracks
-set pair_center0 [expr {$core_lx + ($m7_period - $m7_reserved) / 2}]
+set pair_center0 [expr {$core_lx + $m7_reserved + ($m7_period - $m7_reserved) / 2}]
 
 # flit queue: east column, flush with the core edge, pins facing west
 # bank0 half0, bank1 half0, bank0 half1, bank1 half1 from the south, so that each half's bank mux
@@ -139,7 +139,7 @@ repair_tie_fanout [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 # wires, so that the neighbouring free tracks keep their full spacing.
 set m7 [[ord::get_db_tech] findLayer M7]
 set m7_half_width [expr {[$m7 getWidth] / 2.0 / $dbu}]
-for {set x [expr {$core_lx + $m7_period - $m7_reserved}]} {$x < $die_ux} {set x [expr {$x + $m7_period}]} {
+for {set x $core_lx} {$x < $die_ux} {set x [expr {$x + $m7_period}]} {
     set left [expr {round(($x + $m7_half_width) * $dbu)}]
     set right [expr {round((min($x + $m7_reserved, $die_ux) - $m7_half_width) * $dbu)}]
     odb::dbObstruction_create $block $m7 $left 0 $right [expr {round($die_uy * $dbu)}]
@@ -157,7 +157,7 @@ proc slots {layers from to} {
         foreach track $tracks {
             set position [expr {$track / double($dbu)}]
             if {$position < $from || $position > $to || [incr index] % 2} continue
-            if {$name eq "M7" && fmod($position - $core_lx, $m7_period) > $m7_period - $m7_reserved} continue
+            if {$name eq "M7" && fmod($position - $core_lx, $m7_period) < $m7_reserved} continue
             lappend found [list $position $name]
         }
     }

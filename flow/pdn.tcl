@@ -22,7 +22,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
     -pitch $m8_pitch -offset [expr {0.405 - $m8_width / 2}]
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_spacing - $strap_width}] \
-    -pitch $m7_period -offset [expr {($m7_period - $m7_reserved - $strap_spacing - $strap_width) / 2}]
+    -pitch $m7_period -offset [expr {$m7_reserved + ($m7_period - $m7_reserved - $strap_spacing - $strap_width) / 2}]
 add_pdn_connect -grid core -layers {M1 M9} -max_columns $stack_columns
 add_pdn_connect -grid core -layers {M8 M9}
 

@@ -6,6 +6,9 @@ set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB)
 set placed_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build/5_place.odb"}]
 set failures 0
 
+# one database a session: the floorplan part, then the placed part
+set part [expr {[info exists ::env(CHECK_PART)] ? $::env(CHECK_PART) : "floorplan"}]
+
 proc expect {condition text} {
     global failures
     if {[uplevel 1 [list expr $condition]]} {
@@ -21,6 +24,7 @@ proc box_um {box} {
     return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
 }
 
+if {$part eq "floorplan"} {
 # targets against the settings
 expect {$core_utilization == 0.46} "floorplan utilization set to 46% ($core_utilization)"
 expect {$core_aspect == 1.3} "outline height over width set to 1.3 ($core_aspect)"
@@ -46,10 +50,14 @@ foreach inst [$block getInsts] {
 set utilization [expr {$area / ($core_width * $core_height)}]
 expect {abs($utilization - 0.46) < 0.005} [format "utilization at the floorplan %.2f%%" [expr {100 * $utilization}]]
 expect {abs($core_height / $core_width - 1.3) < 0.01} [format "core %.3f x %.3f um, ratio 1:%.3f" $core_width $core_height [expr {$core_height / $core_width}]]
-ord::close_db
+}
 
+if {$part eq "placed"} {
 read_db $placed_db
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [box_um [$block getCoreArea]] core_lx core_ly core_ux core_uy
+lassign [box_um [$block getDieArea]] die_lx die_ly die_ux die_uy
 set tech [ord::get_db_tech]
 
 # macros: names, orientation, column order
@@ -103,7 +111,7 @@ expect {$intruders == 0} "no cell in a macro keep-out of $macro_halo um ($intrud
 # pins by side and layer, none on a reserved M7 track
 proc reserved {x} {
     global core_lx m7_period m7_reserved
-    return [expr {fmod($x - $core_lx, $m7_period) > $m7_period - $m7_reserved}]
+    return [expr {fmod($x - $core_lx, $m7_period) < $m7_reserved}]
 }
 set wrong {}
 foreach bterm [$block getBTerms] {
@@ -163,7 +171,11 @@ foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
             if {[$sbox isVia]} {
-                set layers [lmap shape [$sbox getViaBoxes] { [$shape getTechLayer] getName }]
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getBlockVia]
+                }
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
             } else {
                 set layers [list [[$sbox getTechLayer] getName]]
             }
@@ -219,30 +231,52 @@ foreach inst [$block getInsts] {
     }
 }
 expect {$plain == 0} "no flop outside the reset synchronizers without scan ($plain)"
+# Next scan flop or scan output along a chain net, through port and repair buffers.
+proc chain_step {net depth} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return [list [$iterm getInst] {}]
+        }
+    }
+    set ports {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend ports [string map {\\ {}} [$bterm getName]]
+        }
+    }
+    if {[llength $ports] > 0 || $depth == 0} {
+        return [list "" $ports]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set found [chain_step [[[$iterm getInst] findITerm Y] getNet] [expr {$depth - 1}]]
+            if {[lindex $found 0] ne "" || [llength [lindex $found 1]] > 0} {
+                return $found
+            }
+        }
+    }
+    return [list "" {}]
+}
+
 set seen 0
 for {set chain 0} {$chain < $core_chains + $fabric_chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set clocks {}
     set last ""
+    set outputs {}
     while {$net ne "NULL" && $length <= [llength $scan]} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                set next [$iterm getInst]
-            }
-        }
+        lassign [chain_step $net 3] next outputs
         if {$next eq ""} break
         incr length
         set last $next
         dict set clocks [clock_port [$next findITerm CLK]] 1
         set net [[$next findITerm QN] getNet]
     }
-    set outputs [lmap bterm [expr {$net eq "NULL" ? {} : [$net getBTerms]}] { $bterm getName }]
     set ends [expr {"scan_out\[$chain\]" in [string map {\\ {}} $outputs]}]
     set clock [lindex [dict keys $clocks] 0]
     set want [expr {$chain < $core_chains ? "clk" : "hclk"}]
-    set source [driver_inst [[$last findITerm D] getNet]]
+    set source [expr {$last eq "" ? "" : [driver_inst [[$last findITerm D] getNet]]}]
     set first_stage [expr {$source ne "" && [string match SDF* [[$source getMaster] getName]] &&
                            [clock_port [$source findITerm CLK]] ne $clock}]
     expect {$length > 0 && $ends && [dict size $clocks] == 1 && $clock eq $want && !$first_stage} \
@@ -251,7 +285,9 @@ for {set chain 0} {$chain < $core_chains + $fabric_chains} {incr chain} {
 }
 expect {$seen == [llength $scan]} "chains hold every scan flop ($seen of [llength $scan])"
 
-puts "check_floorplan: $failures failures"
+}
+
+puts "check_floorplan $part: $failures failures"
 if {$failures} {
     exit 1
 }

@@ -1,0 +1,49 @@
+source $::env(PROJECT_ROOT)/flow/load.tcl
+source $project/flow/summary.tcl
+read_stage 6_cts
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(NUM_CORES)
+set reports $build/reports
+file mkdir $reports
+
+# global route
+# The reserved M7 tracks are obstructions from the floorplan. Without -allow_congestion the router
+# stops on any overflow.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_min_layer-$max_signal_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $routing_adjustment
+pin_access
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage groute_before_repair
+
+# repair on global-route parasitics, then the moved cells' nets again
+# Hold repair may use the HB delay cells, as after the tree.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+report_stage groute
+write_db $build/7_groute.odb
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+puts "detailed route violations: [drt::detailed_route_num_drvs]"
+check_antennas -report_file $reports/route_antennas.rpt
+if {![design_is_routed]} {
+    error "nets are left unrouted"
+}
+
+write_db $build/8_route.odb

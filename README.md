@@ -1,0 +1,86 @@
+# WCP: write combiner and flit packer
+
+WCP is the write combiner and 256-byte flit packer of one x4 link of a CXL
+memory-expander port. Four requester ports offer 64-byte line writes with byte
+masks, reads and fences. Writes to one line and one metadata value are merged
+by byte mask into a CAM of open entries backed by a macro line buffer, and
+each closed line leaves as one MemWr or MemWrPtl message, in 256-byte flits
+sent as one 64-byte quarter-flit per cycle. Registers are reached over
+AHB-Lite on the fabric clock. The block is one flat level, `wcp`, on ASAP7 at
+800 MHz with 13 SRAM macros (nine 64x64 register files, four 64x256 RAMs).
+
+![placed layout](runs/place.png)
+
+The block is not signed off. It has been taken through placement; clock tree,
+routing, GDS and a whole sign-off run are still to come (see Status).
+
+## Targets and results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock | 800 MHz, setup uncertainty 40 ps | setup WNS +156 ps, TNS 0 (placement, ideal clocks, SS, 5% OCV) | runs/place_cam32.rst |
+| fabric clock | 200 MHz, uncertainty 150 ps | met at placement (slack > 2.5 ns) | runs/place_cam32.rst |
+| hold (SS and FF) | 8 ps uncertainty | not yet measured (no clock tree) | |
+| scan shift mode | 100 MHz, full scan | 15 `clk` chains and 1 `hclk` chain stitched; shift timing not yet measured | runs/place_cam32.rst |
+| requester port budgets | 560 ps in and out | constrained; met at placement | runs/place_cam32.rst |
+| link port budgets | 440 ps in, 500 ps out | constrained; `lnk_ready` path has 156 ps slack, the worst in the block | runs/place_cam32.rst |
+| AHB budgets | 2.0 ns in and out | constrained; met at placement | runs/place_cam32.rst |
+| outline | 1:1.3, 46% utilization | 165.186 x 214.650 um, 46.01% at the floorplan | runs/place_cam32.rst |
+| signal layers | M1 to M7, a third of M7 reserved | M2 to M7 used; reserved share see runs/place_cam32.rst | runs/place_cam32.rst |
+| SLVT share | at most 35% of cells | not yet measured on the final netlist | |
+| static IR drop | at most 3% a rail | not yet measured | |
+| latency | full line to flit queue in at most 11 cycles | 10 cycles | bench, `+test=latency` |
+| throughput | `flits_per_kcycle` at least 250 | 250 | bench, `+test=workload` |
+| size | about 48,000 instances, CAM_DEPTH 32 to 64 | 51,591 cells at synthesis, 53,294 placed without taps, CAM_DEPTH 32 | runs/synth_cam_depth.rst |
+
+## Status
+
+Closed: the specification and interface, the protocol models, the RTL at full
+size, the testbench (12 runs, all passing on the RTL), mutants and coverage on
+the RTL, synthesis, floorplan, power grid, scan stitching and placement with
+timing met at the slow corner with ideal clocks.
+
+Open, each listed in signoff/pending where `signoff` judges it: the clock
+tree, routing, GDS, gate-level simulation, equivalence, crossings on the
+final netlist, timing with extracted parasitics at both corners, power and IR
+drop, DRC and LVS, the SLVT share on the final netlist, and the ECO for the
+kit update.
+
+## Tools
+
+The project needs the installed tools: the `signoff` command (the project's
+sign-off, read `signoff help`), OpenROAD with OpenROAD-flow-scripts (for
+synthesis), Yosys, Verilator, Icarus Verilog, KLayout, and rumur for the
+protocol models (Debian package `rumur`).
+
+## Use
+
+The test command, which CI runs:
+
+    make ci
+
+It runs the sign-off command on the lock, design, bench, coverage and mutants;
+the four-state simulation; synthesis through placement, which stops on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro
+or an unconnected supply; the floorplan and scan check; and
+`signoff run --early` on the placed database.
+
+Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`,
+`check_floorplan`, `bench`, `mutants`, `xcheck`, `early`, and `make model`
+(the Murphi models, about 12 minutes, outside CI). Build outputs go to
+`build/`, which should be a link to a folder outside the checkout.
+
+## Layout
+
+| folder | contents |
+|---|---|
+| rtl/ | the SystemVerilog RTL, one module a file |
+| models/ | behavioural models of the two macros |
+| tb/ | the testbench, reference model and four-state check |
+| model/ | the Murphi protocol models |
+| constraints/ | SDC for the `func` and `shift` modes |
+| flow/ | synthesis configuration and the Tcl stages from floorplan on |
+| scripts/ | the floorplan and scan check, the layout picture |
+| signoff/ | sign-off configuration, locked limits, pending items |
+| doc/ | specification, interface, unit boundaries, review table, integration notes |
+| runs/ | the run table and records |
