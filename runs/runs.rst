@@ -1,0 +1,16 @@
+Runs
+====
+
+One row a run that decided something. Timing is setup at the slow corner;
+hold needs the clock tree. Area is cell and macro area in um2.
+
+========================  ===========  =========  ====  ====  ========  ===  ======  ======================
+run                       stage        WNS (ps)   TNS   hold  overflow  DRC  area    record
+========================  ===========  =========  ====  ====  ========  ===  ======  ======================
+synth CAM_DEPTH 64        synthesis    n/a        n/a   n/a   n/a       n/a  18,056  synth_cam_depth.rst
+synth CAM_DEPTH 32        synthesis    n/a        n/a   n/a   n/a       n/a  16,115  synth_cam_depth.rst
+place, M7 bands last      placement    +156       0     n/a   0         n/a  17,762  place_cam32.rst
+place, M7 bands first     placement    +149       0     n/a   0         n/a  17,762  place_cam32.rst
+========================  ===========  =========  ====  ====  ========  ===  ======  ======================
+
+The bench, mutants and coverage on the RTL are in bench_rtl.rst.
