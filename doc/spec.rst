@@ -73,6 +73,13 @@ after the first synthesis to come nearest 48,000 placed instances (sign-off's
 placed cells, without fill and taps), within the accepted range of 32 to 64.
 The memories stay at full size whatever ``CAM_DEPTH`` is.
 
+The first synthesis gave 63,363 cells at a ``CAM_DEPTH`` of 64 and 51,591 at
+32, well above the estimate, mainly in the requester ports and arbiter, the
+packer and link output, and the per-entry state of the combine engine.
+``CAM_DEPTH`` is therefore set to 32, the end of the accepted range nearest to
+48,000 placed instances, and the block places at about 53,300 instances
+before the clock tree (run records synth_cam_depth and place_cam32).
+
 Pipeline
 --------
 
@@ -835,25 +842,28 @@ a sign-off configuration of its own with the same limits, a table of what
 is frozen, and the ECO targets. A list of the changed instances is handed off
 with it.
 
-Figures still to be measured
-----------------------------
+Measured figures
+----------------
 
-=================================================  ======================================
-figure                                             value
-=================================================  ======================================
-cells and cell area at first synthesis             not yet measured
-``CAM_DEPTH`` chosen                               not yet measured (64 until then)
-placed instances (without fill and taps)           not yet measured
-core outline                                       not yet measured (165.3 x 214.8 um
-                                                   estimated above)
-setup WNS and TNS at placement, SS                 not yet measured
+Each figure names the run record in runs/ that gave it.
+
+=================================================  ======================================================
+figure                                             value (run)
+=================================================  ======================================================
+cells and cell area at first synthesis             51,591 cells, 16,115 um2 with macros (synth_cam_depth)
+``CAM_DEPTH`` chosen                               32 (synth_cam_depth)
+placed instances (without fill and taps)           53,294 before the clock tree (place_cam32)
+core outline                                       165.186 x 214.650 um, 46.01% (place_cam32)
+setup WNS and TNS at placement, SS                 +149 ps, 0, ideal clocks (place_cam32)
+setup slack on the CAM and packer paths, placed    525 ps and 387 ps, ideal clocks (place_cam32)
 setup slack on the CAM and packer paths, routed    not yet measured
 hold WNS at FF, routed                             not yet measured
-SLVT share of cells                                not yet measured
-``flits_per_kcycle`` (workload run)                not yet measured
-latency, link edge minus 6 (latency run)           not yet measured
+SLVT share of cells                                11.9% at synthesis (synth_cam_depth); final not yet
+``flits_per_kcycle`` (workload run)                250 (bench_rtl)
+latency, link edge minus 6 (latency run)           10 cycles (bench_rtl)
 smallest credit count that keeps 250 flits         not yet measured
 power at the workload                              not yet measured
 static IR drop, worst of VDD and VSS               not yet measured
-scan chain lengths                                 not yet measured
-=================================================  ======================================
+scan chain lengths                                 15 chains of 1,030 ``clk`` flops, 1 of 62 ``hclk``
+                                                   flops (place_cam32)
+=================================================  ======================================================

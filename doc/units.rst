@@ -2,7 +2,7 @@ Unit interfaces
 ===============
 
 The block is one flat level, ``wcp``, with parameter ``CAM_DEPTH`` (32 to 64,
-64 planned). Every unit below runs on ``clk`` except the AHB slave and the
+set to 32). Every unit below runs on ``clk`` except the AHB slave and the
 ``hclk`` half of the bridge. Entries are numbered 0 to ``CAM_DEPTH`` - 1, and
 entry ``e`` uses line ``e`` of the line buffer. ``line`` below is always
 ``addr[45:6]``, 40 bits. A signal marked "flop" in a table comes straight from
