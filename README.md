@@ -28,7 +28,7 @@ routing, GDS and a whole sign-off run are still to come (see Status).
 | outline | 1:1.3, 46% utilization | 165.186 x 214.650 um, 46.01% at the floorplan | runs/place_cam32.rst |
 | signal layers | M1 to M7, a third of M7 reserved | M2 to M7 for signals, 34.0% of M7 tracks reserved, no global-route overflow | runs/place_cam32.rst |
 | SLVT share | at most 35% of cells | not yet measured on the final netlist | |
-| static IR drop | at most 3% a rail | not yet measured | |
+| static IR drop | at most 3% a rail | not met in an estimate: 9.5% worst, vectorless at placement, before the clock tree | signoff/pending |
 | latency | full line to flit queue in at most 11 cycles | 10 cycles | bench, `+test=latency` |
 | throughput | `flits_per_kcycle` at least 250 | 250 | bench, `+test=workload` |
 | size | about 48,000 instances, CAM_DEPTH 32 to 64 | 51,591 cells at synthesis, 53,294 placed instances without taps (before the clock tree), CAM_DEPTH 32 | runs/synth_cam_depth.rst |
