@@ -133,3 +133,48 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+.PHONY: cts route final gds
+cts: $(BUILD)/6_cts.odb
+route: $(BUILD)/8_route.odb
+final: $(BUILD)/9_final.odb
+gds: $(BUILD)/final/wcp_final.gds
+
+# clock trees, port budgets from the built trees, repair at both corners
+$(BUILD)/cts.stamp: $(BUILD)/5_place.odb FORCE
+	@flow/stamp.sh $@ $< flow/cts.tcl flow/summary.tcl flow/settings.tcl flow/load.tcl constraints/func.sdc \
+	  "DONT_USE=$(DONT_USE)"
+
+$(BUILD)/6_cts.odb: $(BUILD)/cts.stamp
+	$(call OPENROAD,cts)
+
+# global route with repair (7_groute.odb), then detailed route
+$(BUILD)/route.stamp: $(BUILD)/6_cts.odb FORCE
+	@flow/stamp.sh $@ $< flow/route.tcl flow/summary.tcl flow/settings.tcl flow/load.tcl constraints/func.sdc \
+	  "DONT_USE=$(DONT_USE)"
+
+$(BUILD)/8_route.odb: $(BUILD)/route.stamp
+	$(call OPENROAD,route)
+
+# fill, final checks, extraction, database, DEF, SPEF and netlist
+$(BUILD)/final.stamp: $(BUILD)/8_route.odb FORCE
+	@flow/stamp.sh $@ $< flow/final.tcl flow/summary.tcl flow/settings.tcl flow/load.tcl constraints/func.sdc
+
+$(BUILD)/9_final.odb: $(BUILD)/final.stamp
+	$(call OPENROAD,final)
+
+# layout from the final DEF and the cells' GDS; the SRAM macros have none and stay empty
+# The technology file names its LEFs relative to the DEF's folder, so it is written there.
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final/wcp_final.gds: $(BUILD)/9_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/final/wcp.lyt --reference-dir $(BUILD)/final --lef-files $(GDS_LEFS)
+	GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -f 'gds: %e s, %M kB peak' klayout -zz -rd design_name=wcp \
+	  -rd in_def=$(BUILD)/final/wcp_final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(BUILD)/final/wcp.lyt -rd out_file=$(BUILD)/final/wcp_final.tmp.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
+	mv $(BUILD)/final/wcp_final.tmp.gds $@

@@ -723,6 +723,15 @@ how the ``lnk_*`` pins on the east edge reach the band west of the column.
 Macros are placed by script from queries on their instance names. Each macro
 input needs room near its pin for a few hold buffers.
 
+The macro pins are 24 nm squares on M4, and they lie on the horizontal M4
+tracks (48 nm pitch, 12 nm offset) only when the macro's origin is a multiple
+of 48 nm. Every macro origin is therefore put on that grid, and the register
+files are stacked at 28.032 um, the first multiple of 48 nm above their height.
+Off that grid the detailed router found no access to some pins (run record
+cts_route_trial). The flit-queue column's upper pair therefore ends 42 nm below
+the core's top edge. The two line-buffer columns stand two strap periods
+apart, so that each macro is centred on an M9 strap pair.
+
 Pins
 ~~~~
 

@@ -34,6 +34,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
 # The wrapper's ICGx1 gives about 290 ps of slew at a macro clock pin, so these gates are sized up.
 set gate_master [[ord::get_db] findMaster $macro_gate_cell]
 foreach gate $macro_gates {
@@ -155,13 +156,13 @@ estimate_parasitics -placement
 report_stage cts_tree
 
 # repair at both corners
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
 # hold repair, with the kit's delay cells
 # The HB cells are barred with the other fractional drives. They are allowed here alone, because
 # each gives more delay than a BUFx2 and hold repair needs many.
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
 check_placement -verbose

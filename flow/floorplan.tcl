@@ -72,6 +72,15 @@ proc snap {value grid} {
 # supply strap pairs on M9, one per M7 period, centred in the unreserved tracks
 set pair_center0 [expr {$core_lx + $m7_reserved + ($m7_period - $m7_reserved) / 2}]
 
+# macro pins on the M4 track grid
+# Both macros' M4 pins lie on the horizontal M4 tracks (48 nm pitch, 12 nm offset) only when the
+# macro's origin is on a multiple of 48 nm. Without that the router finds no access to some pins
+# (DRT-0255). The register files are stacked at 28.032 um, the next multiple of 48 nm above their
+# height, from a base on the common grid of rows and M4 tracks.
+set m4_pitch 0.048
+set pin_grid 2.16
+set regfile_pitch 28.032
+
 # flit queue: east column, flush with the core edge, pins facing west
 # bank0 half0, bank1 half0, bank0 half1, bank1 half1 from the south, so that each half's bank mux
 # sits beside the joint of its two macros
@@ -82,6 +91,7 @@ set column_gap [expr {$core_height - 4 * $ram_height}]
 set index 0
 foreach name {u_bank0_half0 u_bank1_half0 u_bank0_half1 u_bank1_half1} {
     set y [expr {$core_ly + $index * $ram_height + ($index >= 2 ? $column_gap : 0)}]
+    set y [expr {floor($y / $m4_pitch + 1e-6) * $m4_pitch}]
     put [macro "u_flit_queue\\.$name\\.u_macro"] $ram_x $y R0
     incr index
 }
@@ -94,15 +104,15 @@ set buffer_center [expr {$core_lx + 0.5 * ($ram_x - $core_lx)}]
 set west_pair [expr {round(($buffer_center - $m7_period - $pair_center0) / $m7_period)}]
 set west_x [snap [expr {$pair_center0 + $west_pair * $m7_period - $regfile_width / 2}] $site_width]
 set east_x [snap [expr {$west_x + 2 * $m7_period}] $site_width]
-set buffer_y [snap [expr {$core_ly + ($core_height - 5 * $regfile_height) / 2}] $row_height]
+set buffer_y [snap [expr {$core_ly + ($core_height - 5 * $regfile_height) / 2}] $pin_grid]
 for {set k 0} {$k < 4} {incr k} {
-    set y [expr {$buffer_y + $k * $regfile_height}]
+    set y [expr {$buffer_y + $k * $regfile_pitch}]
     put [macro "u_line_buffer\\.u_data_$k\\.u_macro"] $west_x $y MY
     put [macro "u_line_buffer\\.u_data_[expr {$k + 4}]\\.u_macro"] $east_x $y R0
 }
 
 # byte-valid macro at the north end of the west column, pins facing the tracker
-put [macro {u_line_buffer\.u_valid\.u_macro}] $west_x [expr {$buffer_y + 4 * $regfile_height}] R0
+put [macro {u_line_buffer\.u_valid\.u_macro}] $west_x [expr {$buffer_y + 4 * $regfile_pitch}] R0
 
 # every macro inside the core and clear of the others
 set core [$block getCoreArea]

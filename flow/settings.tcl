@@ -33,3 +33,26 @@ set fabric_chains 1
 
 # placement
 set place_density 0.62
+
+# clock tree
+# The 60 ps clock slew limit is met at the slow corner, where slews are largest.
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx12_ASAP7_75t_SL}
+set clock_slew_limit 60
+set macro_clock_lead 40
+set macro_gate_cell ICGx5_ASAP7_75t_SL
+
+# timing repair, after the tree and at global route
+set setup_margin 60
+set hold_margin 10
+set hold_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
+set hold_buffer_percent 40
+
+# routing
+set clock_min_layer M4
+set routing_adjustment 0.25
+
+# fill, in the threshold of the taps
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -85,6 +85,15 @@ set valid [dict get $macros u_line_buffer.u_valid.u_macro]
 lassign [box_um [$valid getBBox]] lx valid_ly ux uy
 lassign [box_um [[dict get $macros u_line_buffer.u_data_3.u_macro] getBBox]] lx ly ux data_top
 expect {[$valid getOrient] eq "R0" && $valid_ly >= $data_top - 1e-3} "byte-valid macro at the north end, pins west"
+
+# macro pins on the M4 tracks: every macro origin on the 48 nm grid
+set off_grid {}
+dict for {name inst} $macros {
+    if {[lindex [$inst getLocation] 1] % 48 != 0} {
+        lappend off_grid $name
+    }
+}
+expect {[llength $off_grid] == 0} "macro origins on the M4 track grid ([llength $off_grid] off: [lrange $off_grid 0 2])"
 dict for {name inst} $macros {
     lassign [box_um [$inst getBBox]] lx ly ux uy
     set inside [expr {$lx >= $core_lx - 1e-3 && $ly >= $core_ly - 1e-3 && $ux <= $core_ux + 1e-3 && $uy <= $core_uy + 1e-3}]

@@ -1,0 +1,55 @@
+Clock tree and routing, first trial
+===================================
+
+The clock-tree and routing stages (flow/cts.tcl, flow/route.tcl) were run by
+hand on 8 threads from a placement at ``CAM_DEPTH`` 32 made before the M7
+bands moved (runs/place_cam32.rst, first placement), so the figures show the
+stages' behaviour, not the current floorplan. ``final.tcl`` and the GDS step
+have not run on a routed database.
+
+Slack in ps, slow corner SS with 5% OCV, fast corner FF, placement or
+global-route parasitics:
+
+===============================  ==========  =========  ==========  =========  ===================
+stage                            slow setup  slow hold  fast setup  fast hold  clock pins > 60 ps
+===============================  ==========  =========  ==========  =========  ===================
+after the tree, before repair    +54.3       -49.5      +329        -47.2      28
+after repair (206 s, 1.8 GB)     +16.6       +18.7      +329        -7.5       28, worst 133 ps
+global route, before repair      -180.5      -22.8      +254        -46.4      82, worst 160 ps
+global route, after repair       +6.7        +23.9      +284        +4.4       87
+===============================  ==========  =========  ==========  =========  ===================
+
+Global routing had no overflow (M3 the fullest at 49.6%). ``clk`` arrives at
+the registers between 364 and 484 ps at the slow corner, ``hclk`` between 91
+and 97 ps. The macros' clock pins arrive 33 to 121 ps ahead of the registers
+that drive them, against a lead of 40 ps aimed for.
+
+Detailed routing stopped in its first pass after 1,434 s and 17.9 GB::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net u_line_buffer.u_data_7.rd_data\[47\] ...
+    Failed to find a path between pin u_line_buffer.u_data_7.u_macro/wmask_in[46] and source aps
+
+The register-file and RAM pins are 24 nm squares on M4, and they lie on the
+M4 tracks (48 nm pitch, 12 nm offset) only when the macro origin is a
+multiple of 48 nm. The 28.0 um stacking pitch and the row-grid snap put most
+macros off that grid. A scratch run with the macros moved by -12 to +20 nm
+cleared the DRT-0255 errors and ended its first pass with 40,754 violations
+(mostly end-of-line keep-out and spacing), 34,685 at 30% of the second pass;
+it was stopped, since it ran on moved macros. The floorplan now places every
+macro origin on the 48 nm grid and stacks the register files at 28.032 um.
+
+Faults still open in these stages:
+
+- 87 clock pins are over the 60 ps slew limit at global route, the worst
+  after the clock-pin buffers and on macro gates hung on long leaf nets.
+- The tree builder puts the 80 clock gates on a tree of their own, balanced
+  against the registers by delay chains at the root, so most register pairs
+  share little clock path and the 5% derate acts on about 400 ps of latency.
+  Hold repair took 11,302 buffers after the tree and 2,012 more at global
+  route, which takes the block from 58,400 to about 71,000 instances and the
+  setup slack from +54 to +7 ps. A shared trunk for gates and registers is
+  the next change.
+- ``scan_en`` leaves placement unbuffered (15,593 loads); the clock-tree stage
+  buffers it, which belongs in placement.
+- Neither the row-fill check nor the clock-slew check in final.tcl has run,
+  so neither has been seen to fail.

@@ -11,8 +11,10 @@ AHB-Lite on the fabric clock. The block is one flat level, `wcp`, on ASAP7 at
 
 ![placed layout](runs/place.png)
 
-The block is not signed off. It has been taken through placement; clock tree,
-routing, GDS and a whole sign-off run are still to come (see Status).
+The block is not signed off. It has been taken through placement. A first
+trial of the clock-tree and routing stages reached global route with timing
+met at both corners, and its detailed route stopped on unreachable macro pins;
+GDS and a whole sign-off run are still to come (see Status).
 
 ## Targets and results
 
@@ -20,7 +22,7 @@ routing, GDS and a whole sign-off run are still to come (see Status).
 |---|---|---|---|
 | core clock | 800 MHz, setup uncertainty 40 ps | setup WNS +149 ps, TNS 0 (placement, ideal clocks, SS, 5% OCV) | runs/place_cam32.rst |
 | fabric clock | 200 MHz, uncertainty 150 ps | met at placement (slack > 2.5 ns) | runs/place_cam32.rst |
-| hold (SS and FF) | 8 ps uncertainty | not yet measured (no clock tree) | |
+| hold (SS and FF) | 8 ps uncertainty | +23.9 ps SS, +4.4 ps FF at global route, trial on an earlier floorplan | runs/cts_route_trial.rst |
 | scan shift mode | 100 MHz, full scan | 15 `clk` chains and 1 `hclk` chain stitched; shift timing not yet measured | runs/place_cam32.rst |
 | requester port budgets | 560 ps in and out | constrained; met at placement | runs/place_cam32.rst |
 | link port budgets | 440 ps in, 500 ps out | constrained; `lnk_ready` path has 149 ps slack, the worst in the block | runs/place_cam32.rst |
@@ -41,7 +43,8 @@ the RTL, synthesis, floorplan, power grid, scan stitching and placement with
 timing met at the slow corner with ideal clocks.
 
 Open, each listed in signoff/pending where `signoff` judges it: the clock
-tree, routing, GDS, gate-level simulation, equivalence, crossings on the
+tree (87 clock pins over the 60 ps slew limit and 13,000 hold buffers in the
+trial), detailed routing, GDS, gate-level simulation, equivalence, crossings on the
 final netlist, timing with extracted parasitics at both corners, power and IR
 drop, DRC and LVS, the SLVT share on the final netlist, and the ECO for the
 kit update.
@@ -65,7 +68,8 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply; the floorplan and scan check; and
 `signoff run --early` on the placed database.
 
-Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`,
+Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
+`route`, `final`, `gds` (the last four not yet run through on this floorplan),
 `check_floorplan`, `bench`, `mutants`, `xcheck`, `early`, and `make model`
 (the Murphi models, about 12 minutes, outside CI). Build outputs go to
 `build/`, which should be a link to a folder outside the checkout.
