@@ -863,8 +863,8 @@ cells and cell area at first synthesis             51,591 cells, 16,115 um2 with
 ``CAM_DEPTH`` chosen                               32 (synth_cam_depth)
 placed instances (without fill and taps)           53,294 before the clock tree (place_cam32)
 core outline                                       165.186 x 214.650 um, 46.01% (place_cam32)
-setup WNS and TNS at placement, SS                 +149 ps, 0, ideal clocks (place_cam32)
-setup slack on the CAM and packer paths, placed    525 ps and 387 ps, ideal clocks (place_cam32)
+setup WNS and TNS at placement, SS                 +113 ps, 0, ideal clocks (place_cam32)
+setup slack on the CAM and packer paths, placed    515 ps and 359 ps, ideal clocks (place_cam32)
 setup slack on the CAM and packer paths, routed    not yet measured
 hold WNS at FF, routed                             not yet measured
 SLVT share of cells                                11.9% at synthesis (synth_cam_depth); final not yet

@@ -140,6 +140,8 @@ foreach gate $macro_gates {
 }
 
 # long clock wires left by the port buffers and the macro gates
+# The gates were moved between nets above, so the estimate is made again first (EST-0104).
+estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 foreach gate $macro_gates {

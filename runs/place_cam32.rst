@@ -6,14 +6,24 @@ from the synthesized netlist of runs/synth_cam_depth.rst. Timing is at the
 slow corner with scan flops, clock gates, 5% OCV and the setup uncertainty,
 with ideal clocks (no tree yet) and placement parasitics.
 
-Two placements were made. The first reserved the M7 bands at the end of each
+Three placements were made. The first reserved the M7 bands at the end of each
 19.2 um period. The floorplan check then read::
 
     FAIL  M7 tracks reserved 814 of 2649 (30.7%)
 
 because the ninth band was cut by the die edge. The bands now start each
 period, which leaves nine whole bands, and the M9 strap pairs and line-buffer
-columns moved with the free tracks. The second placement is the one recorded.
+columns moved with the free tracks. The third placement puts every macro
+origin on the 48 nm M4 track grid, after the routing trial found register-file
+pins off the tracks (runs/cts_route_trial.rst). The third is the current one.
+
+Third placement: setup WNS +112.88 ps, TNS 0, worst path from
+``u_lookup.l3_alloc`` to ``u_lookup.valid_write_data[63]`` (the byte-valid
+write data chosen by the allocate flag); by class, CAM match into the masked
+write +761.54, CAM compare into L2 +514.66, packer slot loop +359.21, crossing
+to the flit queue +830.05; global-route overflow 0 (27.6% of resources); the
+floorplan check passes, including macro origins on the grid, and
+``signoff run --early`` passes. Place stage 366 s.
 
 ==============================  ==================  ==================
 figure                          first placement     second placement

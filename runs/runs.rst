@@ -11,6 +11,7 @@ synth CAM_DEPTH 64        synthesis    n/a        n/a   n/a   n/a       n/a  18,
 synth CAM_DEPTH 32        synthesis    n/a        n/a   n/a   n/a       n/a  16,115  synth_cam_depth.rst
 place, M7 bands last      placement    +156       0     n/a   0         n/a  17,762  place_cam32.rst
 place, M7 bands first     placement    +149       0     n/a   0         n/a  17,762  place_cam32.rst
+place, macros on M4 grid  placement    +113       0     n/a   0         n/a  17,762  place_cam32.rst
 cts and route, trial      global rt    +6.7       0     +4.4  0         n/a  n/a     cts_route_trial.rst
 ========================  ===========  =========  ====  ====  ========  ===  ======  ======================
 

@@ -20,12 +20,12 @@ GDS and a whole sign-off run are still to come (see Status).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz, setup uncertainty 40 ps | setup WNS +149 ps, TNS 0 (placement, ideal clocks, SS, 5% OCV) | runs/place_cam32.rst |
+| core clock | 800 MHz, setup uncertainty 40 ps | setup WNS +113 ps, TNS 0 (placement, ideal clocks, SS, 5% OCV) | runs/place_cam32.rst |
 | fabric clock | 200 MHz, uncertainty 150 ps | met at placement (slack > 2.5 ns) | runs/place_cam32.rst |
 | hold (SS and FF) | 8 ps uncertainty | +23.9 ps SS, +4.4 ps FF at global route, trial on an earlier floorplan | runs/cts_route_trial.rst |
 | scan shift mode | 100 MHz, full scan | 15 `clk` chains and 1 `hclk` chain stitched; shift timing not yet measured | runs/place_cam32.rst |
 | requester port budgets | 560 ps in and out | constrained; met at placement | runs/place_cam32.rst |
-| link port budgets | 440 ps in, 500 ps out | constrained; `lnk_ready` path has 149 ps slack, the worst in the block | runs/place_cam32.rst |
+| link port budgets | 440 ps in, 500 ps out | constrained; met at placement (`lnk_ready` path about +150 ps) | runs/place_cam32.rst |
 | AHB budgets | 2.0 ns in and out | constrained; met at placement | runs/place_cam32.rst |
 | outline | 1:1.3, 46% utilization | 165.186 x 214.650 um, 46.01% at the floorplan | runs/place_cam32.rst |
 | signal layers | M1 to M7, a third of M7 reserved | M2 to M7 for signals, 34.0% of M7 tracks reserved, no global-route overflow | runs/place_cam32.rst |
