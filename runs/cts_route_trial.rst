@@ -53,3 +53,25 @@ Faults still open in these stages:
   buffers it, which belongs in placement.
 - Neither the row-fill check nor the clock-slew check in final.tcl has run,
   so neither has been seen to fail.
+
+Clock tree on the current floorplan
+-----------------------------------
+
+``make cts`` on the third placement (macros on the M4 grid), 260 s and
+1.7 GB, after parasitics are estimated again ahead of ``repair_clock_nets``
+(the first attempt stopped on ``[ERROR EST-0104] inconsistent parasitics
+state``):
+
+=========================  ==========  =========  ==========  =========  ====================
+stage                      slow setup  slow hold  fast setup  fast hold  clock pins > 60 ps
+=========================  ==========  =========  ==========  =========  ====================
+after the tree             +74.9       -47.2      +326.9      -40.3      6, worst 91 ps
+after repair               +74.6       -2.3       +336.1      -5.4       8, worst 91 ps
+=========================  ==========  =========  ==========  =========  ====================
+
+``clk`` now arrives between 335 and 395 ps at the slow corner (60 ps of
+spread, against 120 ps in the first trial), and the clock-net repair brought
+the pins over 60 ps from 87 to 8, the worst at the root buffer's input. Hold
+repair still inserted 11,254 buffers for 13,412 endpoints and left -5.4 ps
+(TNS -334 ps) at the fast corner. Routing on this database was started
+after this record; its result is not part of it.
