@@ -11,10 +11,10 @@ AHB-Lite on the fabric clock. The block is one flat level, `wcp`, on ASAP7 at
 
 ![placed layout](runs/place.png)
 
-The block is not signed off. It has been taken through placement. A first
-trial of the clock-tree and routing stages reached global route with timing
-met at both corners, and its detailed route stopped on unreachable macro pins;
-GDS and a whole sign-off run are still to come (see Status).
+The block is not signed off. It has been taken through placement and the
+clock tree. A first trial of the routing stages on an earlier floorplan
+stopped in detailed routing on unreachable macro pins, which the floorplan now
+avoids; routing, GDS and a whole sign-off run are still to come (see Status).
 
 ## Targets and results
 
@@ -22,7 +22,7 @@ GDS and a whole sign-off run are still to come (see Status).
 |---|---|---|---|
 | core clock | 800 MHz, setup uncertainty 40 ps | setup WNS +113 ps, TNS 0 (placement, ideal clocks, SS, 5% OCV) | runs/place_cam32.rst |
 | fabric clock | 200 MHz, uncertainty 150 ps | met at placement (slack > 2.5 ns) | runs/place_cam32.rst |
-| hold (SS and FF) | 8 ps uncertainty | +23.9 ps SS, +4.4 ps FF at global route, trial on an earlier floorplan | runs/cts_route_trial.rst |
+| hold (SS and FF) | 8 ps uncertainty | after the clock tree: -2.3 ps SS, -5.4 ps FF (TNS -334 ps), 11,254 hold buffers | runs/cts_route_trial.rst |
 | scan shift mode | 100 MHz, full scan | 15 `clk` chains and 1 `hclk` chain stitched; shift timing not yet measured | runs/place_cam32.rst |
 | requester port budgets | 560 ps in and out | constrained; met at placement | runs/place_cam32.rst |
 | link port budgets | 440 ps in, 500 ps out | constrained; met at placement (`lnk_ready` path about +150 ps) | runs/place_cam32.rst |
@@ -43,8 +43,8 @@ the RTL, synthesis, floorplan, power grid, scan stitching and placement with
 timing met at the slow corner with ideal clocks.
 
 Open, each listed in signoff/pending where `signoff` judges it: the clock
-tree (87 clock pins over the 60 ps slew limit and 13,000 hold buffers in the
-trial), detailed routing, GDS, gate-level simulation, equivalence, crossings on the
+tree (8 clock pins over the 60 ps slew limit, fast-corner hold -5.4 ps and
+11,254 hold buffers), detailed routing, GDS, gate-level simulation, equivalence, crossings on the
 final netlist, timing with extracted parasitics at both corners, power and IR
 drop, DRC and LVS, the SLVT share on the final netlist, and the ECO for the
 kit update.
