@@ -75,3 +75,23 @@ the pins over 60 ps from 87 to 8, the worst at the root buffer's input. Hold
 repair still inserted 11,254 buffers for 13,412 endpoints and left -5.4 ps
 (TNS -334 ps) at the fast corner. Routing on this database was started
 after this record; its result is not part of it.
+
+Global route on the current floorplan
+-------------------------------------
+
+``make route`` on that clock-tree database reached global route with no
+overflow. Before repair, with global-route parasitics:
+
+::
+
+    groute_before_repair: slow setup WNS -63.7 TNS -1616.1, slow hold WNS -94.0 TNS -29653.8,
+    fast setup WNS 301.1 TNS 0.0, fast hold WNS -98.4 TNS -91334.6, clk arrival at slow 358.4
+    to 527.4 mean 397.0 ps, slew worst 147.1 ps at u_lookup.u_l3_gate.u_icg/CLK, 47 pins over 60 ps
+
+Hold repair then ran for more than 20 minutes, bringing the hold TNS from
+-91 ns to about -1.7 ns, but its worst endpoint stayed at -52.9 ps on a scan
+input (``u_lookup.buffer_write_mask[58]$_DFF_P_/SI``), a shift path whose hold
+the repair did not move. The run was stopped there at the end of the session,
+before detailed routing. The clock arrivals spread again at global route (358
+to 527 ps) because the clock-gate branches were estimated longer than at the
+tree, so the gates' branches need balancing against the routed estimate.

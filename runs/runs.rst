@@ -2,7 +2,8 @@ Runs
 ====
 
 One row a run that decided something. Timing is setup at the slow corner;
-hold needs the clock tree. Area is cell and macro area in um2.
+hold needs the clock tree. TNS is setup TNS in ns. Area is cell and macro area
+in um2.
 
 ========================  ===========  =========  ====  ====  ========  ===  ======  ======================
 run                       stage        WNS (ps)   TNS   hold  overflow  DRC  area    record
@@ -13,7 +14,10 @@ place, M7 bands last      placement    +156       0     n/a   0         n/a  17,
 place, M7 bands first     placement    +149       0     n/a   0         n/a  17,762  place_cam32.rst
 place, macros on M4 grid  placement    +113       0     n/a   0         n/a  17,762  place_cam32.rst
 cts and route, trial      global rt    +6.7       0     +4.4  0         n/a  n/a     cts_route_trial.rst
+cts, current floorplan    clock tree   +74.6      0     -5.4  n/a       n/a  n/a     cts_route_trial.rst
+route, current floorplan  global rt    -63.7      -1.6  -98   0         n/a  n/a     cts_route_trial.rst
 ========================  ===========  =========  ====  ====  ========  ===  ======  ======================
 
-The trial's hold figure is the fast corner's; its detailed route stopped on
-DRT-0255. The bench, mutants and coverage on the RTL are in bench_rtl.rst.
+Hold figures are the fast corner's. The trial's detailed route stopped on
+DRT-0255; the last row is before repair, and that run was stopped during
+hold repair. The bench, mutants and coverage on the RTL are in bench_rtl.rst.
