@@ -156,12 +156,30 @@ $(BUILD)/route.stamp: $(BUILD)/6_cts.odb FORCE
 $(BUILD)/8_route.odb: $(BUILD)/route.stamp
 	$(call OPENROAD,route)
 
+# repair after routing, on parasitics extracted from the routed database
+# It runs as an ECO (flow/eco.mk) in its own folder: slew and capacitance, setup and hold, the
+# changed nets routed again. The block's closed routed database is $(FIX)/8_route.odb.
+FIX := $(BUILD)/fix
+.PHONY: fix
+$(BUILD)/route_spef.stamp: $(BUILD)/8_route.odb FORCE
+	@flow/stamp.sh $@ $< flow/eco_spef.tcl flow/load.tcl flow/settings.tcl
+
+$(FIX)/route.spef: $(BUILD)/route_spef.stamp
+	mkdir -p $(FIX)/logs
+	BUILD=$(FIX) ECO_INPUT=$(BUILD)/8_route.odb ECO_SPEF_OUT=$@ \
+	  /usr/bin/time -f 'route spef: %e s, %M kB peak' openroad -exit -no_init -threads $(NUM_CORES) flow/eco_spef.tcl \
+	  2>&1 | tee $(FIX)/logs/route_spef.log
+
+fix: $(FIX)/route.spef
+	$(MAKE) --no-print-directory $(FIX)/8_route.odb ECO=$(FIX) ECO_INPUT=$(BUILD)/8_route.odb \
+	  ECO_SPEF=$(FIX)/route.spef ECO_AFTER=$(FIX)/route.spef ECO_REPAIR="design setup hold"
+
 # fill, final checks, extraction, database, DEF, SPEF and netlist
-$(BUILD)/final.stamp: $(BUILD)/8_route.odb FORCE
-	@flow/stamp.sh $@ $< flow/final.tcl flow/summary.tcl flow/settings.tcl flow/load.tcl constraints/func.sdc
+$(BUILD)/final.stamp: fix FORCE
+	@flow/stamp.sh $@ $(FIX)/8_route.odb flow/final.tcl flow/summary.tcl flow/settings.tcl flow/load.tcl constraints/func.sdc
 
 $(BUILD)/9_final.odb: $(BUILD)/final.stamp
-	$(call OPENROAD,final)
+	FINAL_INPUT=$(FIX)/8_route.odb $(call OPENROAD,final)
 
 # layout from the final DEF and the cells' GDS; the SRAM macros have none and stay empty
 # The technology file names its LEFs relative to the DEF's folder, so it is written there.
@@ -184,22 +202,47 @@ VIEWS := $(BUILD)/views
 .PHONY: views
 views: $(VIEWS)/wcp_slow.lib
 
-$(VIEWS)/wcp_slow.lib: $(BUILD)/9_final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc
-	mkdir -p $(VIEWS)
+# $(1): the stage's folder, $(2): its final database's name
+define WRITE_VIEWS
+	mkdir -p $(1)/views
 	for view in lef func shift fast slow; do \
-	  VIEW=$$view openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$$view.log; \
+	  BUILD=$(1) VIEW_STEM=$(2) VIEW=$$view openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl \
+	    2>&1 | tee $(1)/logs/views_$$view.log; \
 	done
-	cp $(BUILD)/final/wcp_final.v $(BUILD)/final/wcp_final.spef $(BUILD)/final/wcp_final.gds $(VIEWS)/
+	cp $(1)/final/$(2).v $(1)/final/$(2).spef $(1)/final/$(2).gds $(1)/views/
 	@for file in wcp.lef wcp_func.sdc wcp_shift.sdc wcp_fast.lib wcp_slow.lib; do \
-	  test -s $(VIEWS)/$$file || { echo "view $$file was not written"; exit 1; }; \
+	  test -s $(1)/views/$$file || { echo "view $$file was not written"; exit 1; }; \
 	done
+endef
+
+$(VIEWS)/wcp_slow.lib: $(BUILD)/9_final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc
+	$(call WRITE_VIEWS,$(BUILD),wcp_final)
+
+# the same views of the kit-update ECO's database
+# The abstract and both timing models are committed in views/eco (generated files; see its README),
+# and sign-off compares them with these.
+ECO_DIR := $(BUILD)/kit_eco
+.PHONY: eco_views eco_views_commit
+eco_views: kit_eco
+	$(MAKE) --no-print-directory $(ECO_DIR)/views/wcp_slow.lib
+
+$(ECO_DIR)/views/wcp_slow.lib: $(ECO_DIR)/9_final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc
+	$(call WRITE_VIEWS,$(ECO_DIR),wcp_eco)
+
+eco_views_commit: eco_views
+	cp $(ECO_DIR)/views/wcp.lef $(ECO_DIR)/views/wcp_slow.lib $(ECO_DIR)/views/wcp_fast.lib views/eco/
 
 # sign-off: the whole command on the final layout, then the project's own checks of the targets
 # that the command does not measure; each step is counted, and only SIGNOFF PASS counts as passed
-.PHONY: signoff signoff-command scan_shift slvt_share clock_slew check_final
+.PHONY: signoff signoff-command eco-signoff-command scan_shift slvt_share clock_slew check_final
 signoff-command:
 	signoff run signoff/wcp.toml --record 2>&1 | tee $(BUILD)/logs/signoff.log
 	tail -1 $(BUILD)/logs/signoff.log | grep -q "^SIGNOFF PASS"
+
+# the kit-update ECO's sign-off, on the database and views that eco_views builds
+eco-signoff-command:
+	signoff run signoff/wcp_eco.toml --record 2>&1 | tee $(BUILD)/logs/signoff_eco.log
+	tail -1 $(BUILD)/logs/signoff_eco.log | grep -q "^SIGNOFF PASS"
 
 scan_shift: $(BUILD)/9_final.odb
 	scripts/scan_shift.py $(BUILD)/final/wcp_final.v $(BUILD)/scan_shift
@@ -217,7 +260,8 @@ check_final: $(BUILD)/9_final.odb
 
 signoff: gds views
 	@passed=0; failed=0; \
-	for step in signoff-command scan_shift slvt_share clock_slew check_final check_floorplan xcheck; do \
+	for step in signoff-command scan_shift slvt_share clock_slew check_final check_floorplan xcheck \
+	            raise_check eco_views eco_check eco_check_cases eco-signoff-command; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
 	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \

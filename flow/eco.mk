@@ -1,23 +1,29 @@
 # ECO on the routed database: edits, repairs and banned cells from the environment, new and
 # changed nets routed again, then the final stage's fill, checks, extraction and views
 ECO ?= $(BUILD)/eco
-ECO_INPUT ?= $(BUILD)/8_route.odb
+ECO_INPUT ?= $(BUILD)/fix/8_route.odb
 ECO_SPEF ?= $(BUILD)/final/wcp_final.spef
 ECO_REPAIR ?= design hold
 ECO_HOLD_MARGIN ?=
 ECO_EDITS ?=
 ECO_BANNED ?=
+# layer RC for the estimates and extraction rules for the final stage, both of a kit update
+ECO_LAYER_RC ?=
+ECO_EXT_RULES ?=
+# the stage whose SPEF the ECO reads; empty for a routed database kept from an earlier run
+ECO_AFTER ?= $(BUILD)/9_final.odb
 
 ECO_ENV := BUILD=$(ECO) ECO_INPUT=$(ECO_INPUT) ECO_SPEF=$(ECO_SPEF) ECO_REPAIR="$(ECO_REPAIR)" \
-           ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_EDITS=$(ECO_EDITS) ECO_BANNED=$(ECO_BANNED)
+           ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_EDITS=$(ECO_EDITS) ECO_BANNED=$(ECO_BANNED) \
+           ECO_LAYER_RC=$(ECO_LAYER_RC)
 
 .PHONY: eco kit_eco
 eco: $(ECO)/final/wcp_eco.gds
 
 # The input's SPEF comes from its own final stage, so the ECO waits for that stage.
-$(ECO)/eco.stamp: $(BUILD)/9_final.odb FORCE
+$(ECO)/eco.stamp: $(ECO_AFTER) FORCE
 	@flow/stamp.sh $@ $(ECO_INPUT) $(ECO_SPEF) flow/eco.tcl flow/eco_route.tcl flow/summary.tcl flow/settings.tcl flow/load.tcl \
-	  constraints/func.sdc $(ECO_EDITS) $(ECO_BANNED) "ECO_REPAIR=$(ECO_REPAIR)" \
+	  constraints/func.sdc $(ECO_EDITS) $(ECO_BANNED) $(ECO_LAYER_RC) "ECO_REPAIR=$(ECO_REPAIR)" \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) "DONT_USE=$(DONT_USE)"
 
 $(ECO)/eco_placed.odb: $(ECO)/eco.stamp
@@ -38,10 +44,11 @@ $(ECO)/8_route.odb: $(ECO)/eco_placed.odb
 
 # the final stage unchanged, run in the ECO's folder
 $(ECO)/final.stamp: $(ECO)/8_route.odb FORCE
-	@flow/stamp.sh $@ $< flow/final.tcl flow/summary.tcl flow/settings.tcl flow/load.tcl constraints/func.sdc
+	@flow/stamp.sh $@ $< flow/final.tcl flow/summary.tcl flow/settings.tcl flow/load.tcl constraints/func.sdc \
+	  $(ECO_EXT_RULES)
 
 $(ECO)/9_final.odb: $(ECO)/final.stamp
-	BUILD=$(ECO) /usr/bin/time -f 'eco final: %e s, %M kB peak' openroad -exit -no_init -threads $(NUM_CORES) \
+	BUILD=$(ECO) EXT_RULES=$(ECO_EXT_RULES) /usr/bin/time -f 'eco final: %e s, %M kB peak' openroad -exit -no_init -threads $(NUM_CORES) \
 	  flow/final.tcl 2>&1 | tee $(ECO)/logs/final.log
 	for kind in odb def spef v; do mv -f $(ECO)/final/wcp_final.$$kind $(ECO)/final/wcp_eco.$$kind; done
 
@@ -69,7 +76,8 @@ $(KIT_CELLS)/raised.spef: $(KIT)/raised_rc.tcl flow/eco_spef.tcl FORCE
 
 kit_eco: $(KIT_CELLS)/raised.spef
 	$(MAKE) --no-print-directory eco ECO=$(BUILD)/kit_eco ECO_INPUT=$(KIT_CELLS)/8_route.odb \
-	  ECO_SPEF=$(KIT_CELLS)/raised.spef ECO_BANNED=$(KIT)/banned_cells.txt ECO_REPAIR="design setup hold"
+	  ECO_SPEF=$(KIT_CELLS)/raised.spef ECO_BANNED=$(KIT)/banned_cells.txt ECO_REPAIR="design setup hold" \
+	  ECO_LAYER_RC=$(KIT)/raised_rc.tcl ECO_EXT_RULES=$(KIT)/rcx_patterns_raised.rules
 
 $(KIT)/raised_rc.tcl: $(KIT)/banned_cells.txt
 	test -s $@

@@ -2,6 +2,10 @@ source $::env(PROJECT_ROOT)/flow/load.tcl
 source $project/flow/summary.tcl
 read_db $::env(ECO_INPUT)
 source $platform/setRC.tcl
+# layer RC of a kit update, for the estimates of the nets that the ECO changes
+if {[info exists ::env(ECO_LAYER_RC)] && $::env(ECO_LAYER_RC) ne ""} {
+    source $::env(ECO_LAYER_RC)
+}
 set ::clock_tree_built 1
 read_constraints
 set banned {}

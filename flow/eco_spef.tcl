@@ -23,36 +23,46 @@ proc layer_capacitance {path} {
 # extraction rules with the raised wire capacitance
 # Each metal's coupling and ground capacitance in the kit's rules is scaled by the ratio of its
 # capacitance in ECO_LAYER_RC to that in the platform's setRC.tcl. Resistance rows are kept.
-set nominal [layer_capacitance $platform/setRC.tcl]
-set raised [layer_capacitance $::env(ECO_LAYER_RC)]
-set factors {}
-dict for {layer value} $nominal {
-    set factor 1.0
-    if {[dict exists $raised $layer]} {
-        set factor [expr {[dict get $raised $layer] / $value}]
-    }
-    dict set factors $layer $factor
-    puts [format "eco_spef: %s capacitance x%.4f" $layer $factor]
+# Without ECO_LAYER_RC the kit's rules are used as they are.
+set rules $platform/rcx_patterns.rules
+set spef $build/raised.spef
+if {[info exists ::env(ECO_SPEF_OUT)] && $::env(ECO_SPEF_OUT) ne ""} {
+    set spef $::env(ECO_SPEF_OUT)
 }
-set input [open $platform/rcx_patterns.rules]
-set rules $build/rcx_raised.rules
-set output [open $rules w]
-set factor 1.0
-foreach line [split [read $input] "\n"] {
-    if {[regexp {^Metal (\d+) (\S+)} $line -> number kind]} {
+if {[info exists ::env(ECO_LAYER_RC)] && $::env(ECO_LAYER_RC) ne ""} {
+    set nominal [layer_capacitance $platform/setRC.tcl]
+    set raised [layer_capacitance $::env(ECO_LAYER_RC)]
+    set factors {}
+    dict for {layer value} $nominal {
         set factor 1.0
-        if {$kind ne "RESOVER" && [dict exists $factors M$number]} {
-            set factor [dict get $factors M$number]
+        if {[dict exists $raised $layer]} {
+            set factor [expr {[dict get $raised $layer] / $value}]
         }
-    } elseif {[regexp {^\s*[0-9.]+\s+[0-9.eE+-]+\s+[0-9.eE+-]+\s+[0-9.eE+-]+\s*$} $line]} {
-        lassign $line distance coupling ground resistance
-        set line [format "%s %g %g %s" $distance [expr {$coupling * $factor}] [expr {$ground * $factor}] $resistance]
+        dict set factors $layer $factor
+        puts [format "eco_spef: %s capacitance x%.4f" $layer $factor]
     }
-    puts $output $line
+    set input [open $platform/rcx_patterns.rules]
+    set rules $build/rcx_raised.rules
+    set output [open $rules w]
+    set factor 1.0
+    foreach line [split [read $input] "\n"] {
+        if {[regexp {^Metal (\d+) (\S+)} $line -> number kind]} {
+            set factor 1.0
+            if {$kind ne "RESOVER" && [dict exists $factors M$number]} {
+                set factor [dict get $factors M$number]
+            }
+        } elseif {[regexp {^\s*[0-9.]+\s+[0-9.eE+-]+\s+[0-9.eE+-]+\s+[0-9.eE+-]+\s*$} $line]} {
+            lassign $line distance coupling ground resistance
+            set line [format "%s %g %g %s" $distance [expr {$coupling * $factor}] [expr {$ground * $factor}] $resistance]
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
 }
-close $input
-close $output
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
-write_spef $build/raised.spef
+file mkdir [file dirname $spef]
+write_spef $spef.tmp
+file rename -force $spef.tmp $spef

@@ -1,6 +1,12 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
 source $project/flow/summary.tcl
-read_stage 8_route
+# FINAL_INPUT: the routed database after the repair on extracted parasitics
+if {[info exists ::env(FINAL_INPUT)] && $::env(FINAL_INPUT) ne ""} {
+    read_db $::env(FINAL_INPUT)
+    source $platform/setRC.tcl
+} else {
+    read_stage 8_route
+}
 set ::clock_tree_built 1
 read_constraints
 set_thread_count $::env(NUM_CORES)
@@ -59,7 +65,13 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# EXT_RULES: the extraction rules of a kit update, for an ECO's final stage
+set rules $platform/rcx_patterns.rules
+if {[info exists ::env(EXT_RULES)] && $::env(EXT_RULES) ne ""} {
+    set rules $::env(EXT_RULES)
+}
+puts "final: extraction rules $rules"
+extract_parasitics -ext_model_file $rules
 write_spef $build/final/wcp_final.spef
 read_spef -corner slow $build/final/wcp_final.spef
 read_spef -corner fast $build/final/wcp_final.spef

@@ -33,7 +33,14 @@ estimate_parasitics -global_routing
 read_constraints
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $route_hold_buffer_percent -verbose
+# Reaching the buffer bound is an error (RSZ-0060) that would end the stage. The buffers inserted
+# until then are kept, and the repair after routing takes the rest.
+if {[catch {repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $route_hold_buffer_percent -verbose} message]} {
+    if {![string match "*RSZ-0060*" $message] && ![string match "*Max buffer count*" $message]} {
+        error $message
+    }
+    puts "route: hold repair stopped at its buffer bound: $message"
+}
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 detailed_placement

@@ -60,9 +60,12 @@ set hold_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_
 set hold_buffer_percent 40
 
 # margins at global route
-# Sign-off on the first routed pass saw fast-corner hold 25 ps worse than global route's +1.5 ps
-# and slews up to 10% over the Liberty limit that global-route repair had met.
-set route_hold_margin 25
+# Sign-off on the first routed pass saw fast-corner hold 25 ps worse than global route's +1.5 ps,
+# all of it on requester inputs, and slews up to 10% over the Liberty limit that global-route
+# repair had met. A 25 ps hold margin put 18,743 endpoints under it and reached the buffer bound
+# after an hour, so global route keeps 10 ps and the repair after routing, on extracted
+# parasitics, takes the rest.
+set route_hold_margin 10
 set route_slew_margin 20
 # Hold repair at global route stops when its buffers reach this share of the instances. A bound
 # on its passes did not end it (2,880 iterations against a bound of 1,500 passes).

@@ -3,6 +3,11 @@ set build $::env(BUILD)
 set project $::env(PROJECT_ROOT)
 set view $::env(VIEW)
 set views $build/views
+# VIEW_STEM names the final database and its parasitics: wcp_final, or wcp_eco for the ECO
+set stem wcp_final
+if {[info exists ::env(VIEW_STEM)] && $::env(VIEW_STEM) ne ""} {
+    set stem $::env(VIEW_STEM)
+}
 file mkdir $views
 suppress_message STA 1212
 suppress_message STA 1111
@@ -20,14 +25,14 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
-read_db $build/final/wcp_final.odb
+read_db $build/final/$stem.odb
 
 if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $views/wcp.lef
     exit
 }
 
-read_spef $build/final/wcp_final.spef
+read_spef $build/final/$stem.spef
 set ::clock_tree_built 1
 
 # constraints with the port budgets resolved, one mode a session

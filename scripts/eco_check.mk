@@ -1,6 +1,6 @@
 # kit update: banned cells, raised RC for the flow, raised extraction rules for sign-off
 KIT_UPDATE_DIR := $(BUILD)/kit_update
-ECO_CHECK_DB ?= $(BUILD)/eco/final/wcp_eco.odb
+ECO_CHECK_DB ?= $(BUILD)/kit_eco/final/wcp_eco.odb
 ECO_CASE_SOURCE ?= $(ECO_CHECK_DB)
 ECO_CASES := $(BUILD)/eco_cases
 

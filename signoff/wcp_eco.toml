@@ -5,8 +5,8 @@ patience = 4
 # The ECO changes no function, so its netlist is proved against the closed design's synthesis.
 [files]
 synth = "build/wcp/synth/wcp_synth.v"
-odb = "build/wcp/eco/final/wcp_eco.odb"
-gds = "build/wcp/eco/final/wcp_eco.gds"
+odb = "build/wcp/kit_eco/final/wcp_eco.odb"
+gds = "build/wcp/kit_eco/final/wcp_eco.gds"
 
 # kit corners, extracted with the raised rules that scripts/kit_update.py derives
 [[corner]]
@@ -23,6 +23,15 @@ rcx = "build/wcp/kit_update/rcx_patterns_raised.rules"
 name = "FF"
 role = "fast"
 rcx = "build/wcp/kit_update/rcx_patterns_raised.rules"
+
+# hand-off views of the ECO database, committed as generated files (views/eco/README.rst)
+[[rebuilt]]
+committed = "views/eco/wcp.lef"
+built = "build/wcp/kit_eco/views/wcp.lef"
+
+[[rebuilt]]
+committed = "views/eco/wcp_*.lib"
+built = "build/wcp/kit_eco/views/wcp_*.lib"
 
 # what the ECO keeps from the closed database
 # Macro places and orientations are held by scripts/eco_check.tcl, because the placement item
