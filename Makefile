@@ -172,7 +172,8 @@ $(FIX)/route.spef: $(BUILD)/route_spef.stamp
 
 fix: $(FIX)/route.spef
 	$(MAKE) --no-print-directory $(FIX)/8_route.odb ECO=$(FIX) ECO_INPUT=$(BUILD)/8_route.odb \
-	  ECO_SPEF=$(FIX)/route.spef ECO_AFTER=$(FIX)/route.spef ECO_REPAIR="design setup hold"
+	  ECO_SPEF=$(FIX)/route.spef ECO_AFTER=$(FIX)/route.spef ECO_REPAIR="design setup hold" \
+	  ECO_MARKERS=$(BUILD)/reports/route_drc.rpt
 
 # fill, final checks, extraction, database, DEF, SPEF and netlist
 $(BUILD)/final.stamp: fix FORCE

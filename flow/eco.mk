@@ -10,12 +10,14 @@ ECO_BANNED ?=
 # layer RC for the estimates and extraction rules for the final stage, both of a kit update
 ECO_LAYER_RC ?=
 ECO_EXT_RULES ?=
+# the router's report of the input, whose nets are routed again
+ECO_MARKERS ?=
 # the stage whose SPEF the ECO reads; empty for a routed database kept from an earlier run
 ECO_AFTER ?= $(BUILD)/9_final.odb
 
 ECO_ENV := BUILD=$(ECO) ECO_INPUT=$(ECO_INPUT) ECO_SPEF=$(ECO_SPEF) ECO_REPAIR="$(ECO_REPAIR)" \
            ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_EDITS=$(ECO_EDITS) ECO_BANNED=$(ECO_BANNED) \
-           ECO_LAYER_RC=$(ECO_LAYER_RC)
+           ECO_LAYER_RC=$(ECO_LAYER_RC) ECO_MARKERS=$(ECO_MARKERS)
 
 .PHONY: eco kit_eco
 eco: $(ECO)/final/wcp_eco.gds
@@ -23,7 +25,7 @@ eco: $(ECO)/final/wcp_eco.gds
 # The input's SPEF comes from its own final stage, so the ECO waits for that stage.
 $(ECO)/eco.stamp: $(ECO_AFTER) FORCE
 	@flow/stamp.sh $@ $(ECO_INPUT) $(ECO_SPEF) flow/eco.tcl flow/eco_route.tcl flow/summary.tcl flow/settings.tcl flow/load.tcl \
-	  constraints/func.sdc $(ECO_EDITS) $(ECO_BANNED) $(ECO_LAYER_RC) "ECO_REPAIR=$(ECO_REPAIR)" \
+	  constraints/func.sdc $(ECO_EDITS) $(ECO_BANNED) $(ECO_LAYER_RC) $(ECO_MARKERS) "ECO_REPAIR=$(ECO_REPAIR)" \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) "DONT_USE=$(DONT_USE)"
 
 $(ECO)/eco_placed.odb: $(ECO)/eco.stamp

@@ -224,6 +224,31 @@ foreach net [$block getNets] {
     }
     incr rerouted
 }
+
+# nets at the router's markers in the input, routed again
+if {[info exists ::env(ECO_MARKERS)] && $::env(ECO_MARKERS) ne ""} {
+    set report [open $::env(ECO_MARKERS)]
+    set marked {}
+    foreach line [split [read $report] "\n"] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            dict set marked $name 1
+        }
+    }
+    close $report
+    set cleared 0
+    foreach name [dict keys $marked] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "marker net $name of $::env(ECO_MARKERS) is not in the database"
+        }
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+        incr rerouted
+    }
+    puts "eco: wires of $cleared nets at router markers destroyed"
+}
+
 set added 0
 set changed 0
 set new_masters {}
