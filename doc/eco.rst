@@ -78,3 +78,28 @@ banned cell put back and one macro moved by one site. The sign-off of the
 ECO (``signoff/wcp_eco.toml``) includes the same locked limits, extracts with
 the raised rules at every corner, and holds the ports, pins, pin order,
 outline, clock tree and the M8 and M9 layers to the closed database.
+
+Results
+-------
+
+The ECO of the closed block has not run yet, because the block's own final
+database of the current scripts does not exist yet. The stages have run end
+to end once, on a copy of the first pass's database (run
+kit_eco_first_pass), which shows what the update changes on this design:
+
+============================  ==================================================
+change                        first pass, trial
+============================  ==================================================
+banned instances replaced     3,602: OAI22x1 3,530, AOI211x1 39, AOI22x1 15 in
+                              RVT, and 18 in LVT and SLVT
+cells added, round 1          7,204 (3,602 AO or OA cells and 3,602 INVx1)
+cells added, round 2          1,681 (1,582 HB4xp67 hold cells, 99 buffers)
+cells resized, round 2        11 (4 of them by threshold flavour)
+nets routed again             10,720 in round 1, 3,362 in round 2
+============================  ==================================================
+
+Before the repair round the raised capacitance cost 10.7 ps of setup at SS
+(WNS -10.7 ps) and left fast-corner hold at -23.9 ps. After it, hold was
+-10.4 ps at FF and setup -91.0 ps at SS, on requester inputs where three new
+hold cells and their detoured wires meet. So the repair round as it stands
+trades setup for hold at the crowded edges; the trial record gives the path.

@@ -26,6 +26,9 @@ hold ECO on first pass    final       +24.0     0     +3.1   n/a       2    n/a 
 first pass, raised cap    final       -5.8      -0.01 n/a    n/a       n/a  n/a     eco.rst
 third pass, clock tree    clock tree  +54.9     0     +5.6   n/a       n/a  n/a     third_pass.rst
 third pass, global route  global rt   -421.5    -92   -53.2  0         n/a  n/a     third_pass.rst
+third pass, hold 25 ps    global rt   n/a       n/a   +3.4   0         n/a  n/a     route_third_pass.rst
+third pass, hold 10 ps    global rt   -1.2      -0.0  -7.1   0         n/a  n/a     route_third_pass.rst
+kit ECO on first pass     final       -91.0     -0.2  -10.4  n/a       2    n/a     kit_eco_first_pass.rst
 ========================  ==========  ========  ====  =====  ========  ===  ======  ====================
 
 Hold figures are the fast corner's. The trial's detailed route stopped on
@@ -33,7 +36,11 @@ DRT-0255; the ``route, current floorplan`` row is before repair, and that run
 was stopped during hold repair. The hold ECO and raised-capacitance rows
 are the flow's extraction on copies of the first pass, not sign-off. The
 third pass's global-route row is before repair, with the port budgets of
-the placed tree; that pass was stopped in hold repair. The
+the placed tree; that pass was stopped in hold repair. The 25 ps row ended
+in RSZ-0060 during hold repair (its hold figure is the repair's own at the
+stop, and no database was written); the 10 ps row is after repair, and its
+detailed route kept 43 to 62 V1 markers. The kit-ECO row is the flow's
+extraction with the raised rules on a copy of the first pass. The
 first pass's sign-off row gives
 sign-off's own timing on extracted parasitics and the router's markers; its
 area is cell area (11,598 um2) and macro area. The bench, mutants and

@@ -70,19 +70,32 @@ the tree, which cut the hold endpoints after the tree from 14,069 to 5,538 and
 the hold buffers from 11,322 to 3,365 on the second pass's placement
 (runs/clock_scan.rst); the scan-input delay cells are gone; the grid has M8
 straps and feeds every rail end within 5 um (runs/grid.rst); the port budgets
-are read again after global route, and hold repair there is bounded by its
-buffers (runs/third_pass.rst); and an ECO stage on the routed database works
-(runs/eco.rst). A third pass with most of these scripts reached global
-route, where it showed the stale port budgets (19,509 hold endpoints) and was
-stopped. So `make signoff` has not run end to end from a clean checkout with
-the current scripts, and none of these changes is yet shown in sign-off.
+are read again after global route (runs/third_pass.rst); hold repair at
+global route keeps a 10 ps margin, because at 25 ps it put 18,743 endpoints
+under the margin and ended the stage at its buffer bound (RSZ-0060), and a
+repair after routing on extracted parasitics takes the rest and routes the
+nets at the route's markers again (`make fix`, runs/route_third_pass.rst).
+
+The third pass reached detailed routing with these scripts: no overflow at
+global route, setup -1.2 ps and fast hold -7.1 ps there after repair, and a
+detailed route that kept 43 to 62 V1 cut-spacing markers through its
+stubborn-tile iterations, where the first pass's grid left two M4 markers.
+No final database, GDS or sign-off of the current scripts exists yet, so
+`make signoff` has not run end to end from a clean checkout, and none of
+these changes is yet shown in sign-off.
 
 The clock tree is still the tree builder's, with about 410 ps of insertion
 delay, the gated and ungated trees parting at the trunk, and a register
 arrival spread of 330 to 417 ps after the tree that widens to 384 to 505 ps
-at global route; a rebuilt top tree was tried and not taken. The kit update
-costs the first pass 29.8 ps of setup, on the arbiter paths, and has not yet
-run as an ECO (runs/eco.rst).
+at global route; a rebuilt top tree was tried and not taken.
+
+The kit update (doc/eco.rst) is derived by script and applied by
+`make kit_eco` in two rounds, banned cells first and then repair on the
+raised capacitance. Its stages have run end to end only on a copy of the
+first pass (runs/kit_eco_first_pass.rst): 3,602 banned instances replaced,
+none left, every macro in place, but setup -91.0 ps at SS after the repair
+round. The ECO of the closed block, its sign-off and the committed views of
+its database (views/eco) are still to come.
 
 ## Tools
 
@@ -105,14 +118,21 @@ or an unconnected supply; the floorplan and scan check; and
 
     make signoff
 
-rebuilds the block from a clean checkout to GDS and the hand-off views (about
-two hours on 8 threads) and runs the sign-off command, then the project's own
+rebuilds the block from a clean checkout to GDS and the hand-off views, runs
+the repair after routing, and runs the sign-off command, then the project's own
 checks of what the command does not measure: the scan shift simulation
 through every chain (`scripts/scan_shift.py`), the SLVT share
 (`scripts/slvt_share.tcl`), the slew at every clock-tree pin in both modes and
 corners (`scripts/clock_slew.tcl`), the floorplan check on the final database
-and the four-state simulation. Each own check has a bad input under
-tests/cases/ on which it fails. Only SIGNOFF PASS counts as passed.
+and the four-state simulation. It then takes the kit update as an ECO on the
+closed database (`make kit_eco`, `make eco_views`), checks it for banned cells
+and moved macros (`scripts/eco_check.tcl`, with `make eco_check_cases` on two
+bad inputs) and the raise of the wire capacitance (`make raise_check`), and
+runs the sign-off command on `signoff/wcp_eco.toml`. Each own check has a bad
+input under tests/cases/ on which it fails. Only SIGNOFF PASS counts as
+passed. The whole run has not yet been timed; its stages took about 3 h 30
+min on 8 threads for the block and 2 h 25 min on 4 threads for the ECO
+(runs/route_third_pass.rst, runs/kit_eco_first_pass.rst).
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `route`, `final`, `gds`, `views` (abstract LEF, Liberty at the slow and fast
