@@ -79,7 +79,11 @@ south  ``ahb_*``, ``clk``, ``hclk``, ``rst_n``,    M5
 
 Signals inside the block use M1 to M7. One third of the M7 tracks, in a
 regular vertical pattern across the whole block, are left free for the top
-level's buses. The LEF view leaves them free of obstructions, and no pin of
+level's buses: bands 3.2 um wide, every 9.6 um, the first full band from
+x = 7.296 um to 10.496 um and the last from 160.896 um to 164.096 um, plus
+the strip from the west edge to x = 0.896 um, each over the full height
+(the floorplan of the third pass). The LEF view marks each band's M7
+obstruction inset by half an M7 wire width. The LEF view leaves them free of obstructions, and no pin of
 the block is placed on them. M8 and M9 carry the block's power, so the top
 level routes no signal over the block above M7.
 

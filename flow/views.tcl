@@ -27,8 +27,51 @@ read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 read_db $build/final/$stem.odb
 
+# abstract with the reserved M7 bands left open
+# The bloated abstract covers each used layer over the whole block, the top level's M7 bands too,
+# so the M7 obstruction is written again as the pieces between the bands.
 if {$view eq "lef"} {
-    write_abstract_lef -bloat_occupied_layers $views/wcp.lef
+    write_abstract_lef -bloat_occupied_layers $views/wcp.bloated.lef
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set m7 [[ord::get_db_tech] findLayer M7]
+    set half [expr {[$m7 getWidth] / 2}]
+    set die [$block getDieArea]
+    set bands {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] ne $m7} continue
+        lappend bands [list [expr {max([$box xMin] - $half, [$die xMin])}] [expr {min([$box xMax] + $half, [$die xMax])}]]
+    }
+    if {![llength $bands]} {
+        error "no reserved M7 band in the database"
+    }
+    set pieces {}
+    set x [$die xMin]
+    foreach band [lsort -integer -index 0 $bands] {
+        lassign $band left right
+        if {$left > $x} {
+            append pieces [format "     RECT  %.3f %.3f %.3f %.3f ;\n" [expr {$x / $dbu}] [expr {[$die yMin] / $dbu}] \
+                [expr {$left / $dbu}] [expr {[$die yMax] / $dbu}]]
+        }
+        set x [expr {max($x, $right)}]
+    }
+    if {$x < [$die xMax]} {
+        append pieces [format "     RECT  %.3f %.3f %.3f %.3f ;\n" [expr {$x / $dbu}] [expr {[$die yMin] / $dbu}] \
+            [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+    }
+    set file [open $views/wcp.bloated.lef]
+    set text [read $file]
+    close $file
+    if {![regexp -indices {\n    LAYER M7 ;\n     RECT [^\n]*;\n} $text range]} {
+        error "the abstract has no single M7 obstruction to open"
+    }
+    set text [string replace $text [lindex $range 0] [lindex $range 1] "\n    LAYER M7 ;\n$pieces"]
+    set file [open $views/wcp.lef w]
+    puts -nonewline $file $text
+    close $file
+    file delete $views/wcp.bloated.lef
+    puts "views: M7 obstruction opened at [llength $bands] reserved bands"
     exit
 }
 
