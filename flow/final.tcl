@@ -13,6 +13,10 @@ set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
 # fill, taps kept
+# The grid's placement blockage at an unfed rail end keeps logic out, and fill may stand there.
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
