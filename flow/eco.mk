@@ -34,10 +34,12 @@ $(ECO)/eco_placed.odb: $(ECO)/eco.stamp
 	  2>&1 | tee $(ECO)/logs/eco.log
 
 # A route that stops at a pin without access point has written the database back with that net
-# unrouted, and runs again in a new session.
+# unrouted, and runs again in a new session. Each session has found one or two new such pins, all
+# on scan inputs of flip-flops that the ECO did not touch.
+ECO_ROUTE_ATTEMPTS ?= 5
 $(ECO)/8_route.odb: $(ECO)/eco_placed.odb
 	rm -f $@
-	for attempt in 1 2 3; do \
+	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
 	  BUILD=$(ECO) /usr/bin/time -f 'eco route: %e s, %M kB peak' openroad -exit -no_init -threads $(NUM_CORES) \
 	    flow/eco_route.tcl 2>&1 | tee $(ECO)/logs/eco_route_$$attempt.log && break; \
 	  grep -q "DRT-1231" $(ECO)/logs/eco_route_$$attempt.log || exit 1; \
