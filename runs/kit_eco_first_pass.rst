@@ -84,6 +84,45 @@ The eco_check passed on the result and failed on both bad inputs
 (``make eco_check_cases``). ``make eco_views`` wrote the abstract, both
 timing models, the SDC of both modes, netlist, SPEF and GDS.
 
+Sign-off of the trial
+---------------------
+
+``signoff run`` on a copy of signoff/wcp_eco.toml whose paths point at this
+run (the closed database of the [frozen] table being the first pass's) gave
+SIGNOFF FAIL with 23 checks passed:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       8 of 8 items passed
+   FAIL  slack        setup/func/SS: -0.091927 ns, req3_data[19] to
+                      u_req_port3.g_entry[1].entry_data[19]$_DFF_P_/D; 4 of 33426 endpoints miss
+                      hold/func/FF: -0.010383 ns, u_link_tx.lnk_data[171]$_DFF_P_/QN to
+                      u_packer.quarter_data[8]$_DFF_P_/SI; 2 of 33424 endpoints miss
+   FAIL  electrical   slew/func/SS: 11 pins over; worst u_req_port3.g_entry[1].entry_data[13]/D 0.4076 ns
+   FAIL  clocks       port_skew/func/SS/clk: 0.072927 ns; 95 of 5695 port registers over
+   FAIL  ir           drop/VDD: 3.9756 %
+   FAIL  drc          M7.W.2 131, M8.S.1 146, V1.S.3 83
+   FAIL  routing      2 M4 spacing markers at the flit-queue RAM joints
+
+The sign-off's slack equals the final stage's to 1 ps at both corners, so the
+flow's extraction with the raised rules can be trusted for the ECO's own
+repair. Its change figures, from the frozen comparison:
+
+===================  ======
+figure               value
+===================  ======
+cells added          8,885
+cells removed        3,602
+cells resized        11
+cells moved          1
+nets rerouted        13,990
+===================  ======
+
+The IR drop, DRC and routing misses are the first pass's grid and floorplan,
+which the current scripts have changed; rebuilt and record failed because no
+views of an ECO database are committed and no ECO figures are recorded.
+
 Time
 ----
 
