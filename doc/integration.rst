@@ -35,6 +35,23 @@ closes the requester and link ports from the third ``clk`` edge after
 link layer's transmit side, which discards a partly sent flit. A fabric reset
 alone leaves the core running.
 
+Clock insertion delay
+---------------------
+
+Mean clock arrival at the block's registers, from each clock port, in the
+sign-off of the third pass (before the repair after routing):
+
+=========  ========  ========  ========
+clock      SS        TT        FF
+=========  ========  ========  ========
+``clk``    395.3 ps  315.7 ps  273.4 ps
+``hclk``   80.6 ps   not read  54.6 ps
+=========  ========  ========  ========
+
+Sign-off reports a clock skew of 141 ps in the same run. The top level
+balances its clock to the block's ``clk`` pin against these means, and the
+port budgets below are referred to them.
+
 Port timing
 -----------
 
@@ -94,7 +111,10 @@ VDD and VSS are the block's vertical M9 straps, which the LEF view gives as
 its supply pins. The top level's grid connects to each strap. The block's
 static drop budget of 3% per rail is measured from its M9 straps, so the
 drop of the top level's grid up to those straps comes on top and must be
-budgeted at the top. The estimated workload power is about 102 mW, or 162 mA
+budgeted at the top. The block itself takes 2.35% (16.5 mV) on the worse
+rail with ideal supplies on its M9 straps (sign-off of the third pass, before
+the repair after routing), which leaves 0.65% of the 3% to the top level
+if the two must share it. The estimated workload power is about 102 mW, or 162 mA
 at 0.63 V.
 
 Hand-off views
@@ -129,5 +149,7 @@ chain changes clock. Shift runs both clocks at 100 MHz with ``scan_en`` at 1,
 which also opens the clock gates. ASAP7 scan flip-flops have only an
 inverted output, so the data inverts at each stage of a chain, and patterns
 must be generated from the netlist. The reset synchronizers are not on the
-chains, and the resets are controlled from ``rst_n`` and ``hresetn``. Chain
-lengths are given in the WCP specification once measured.
+chains, and the resets are controlled from ``rst_n`` and ``hresetn``.
+Chains 0 to 14 hold 1,030 flip-flops each and chain 15 holds 62 (the third
+pass's placed database, in the floorplan and scan check), so a full load
+takes 1,030 shift cycles.

@@ -29,6 +29,7 @@ third pass, global route  global rt   -421.5    -92   -53.2  0         n/a  n/a 
 third pass, hold 25 ps    global rt   n/a       n/a   +3.4   0         n/a  n/a     route_third_pass.rst
 third pass, hold 10 ps    global rt   -1.2      -0.0  -7.1   0         n/a  n/a     route_third_pass.rst
 kit ECO on first pass     final       -91.0     -0.2  -10.4  n/a       2    n/a     kit_eco_first_pass.rst
+third pass, sign-off      final       -2.3      -0.0  -16.9  0         43   19,248  route_third_pass.rst
 ========================  ==========  ========  ====  =====  ========  ===  ======  ====================
 
 Hold figures are the fast corner's. The trial's detailed route stopped on
@@ -40,7 +41,9 @@ the placed tree; that pass was stopped in hold repair. The 25 ps row ended
 in RSZ-0060 during hold repair (its hold figure is the repair's own at the
 stop, and no database was written); the 10 ps row is after repair, and its
 detailed route kept 43 to 62 V1 markers. The kit-ECO row is the flow's
-extraction with the raised rules on a copy of the first pass. The
+extraction with the raised rules on a copy of the first pass. The third
+pass's sign-off row is before the repair after routing; its DRC column is
+the router's markers (the deck had 17 more). The
 first pass's sign-off row gives
 sign-off's own timing on extracted parasitics and the router's markers; its
 area is cell area (11,598 um2) and macro area. The bench, mutants and

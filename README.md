@@ -25,26 +25,30 @@ review finding or a failing test.
 ## Targets and results
 
 Figures come from the sign-off run named in the last column (run records in
-runs/). Figures that touch the SRAM macros are estimates, because the macros
-have only a typical timing view.
+runs/). `third pass` is `signoff run` on the third pass's routed database
+before the repair after routing (runs/route_third_pass.rst), with the
+current scripts; `first pass` is the first whole sign-off
+(runs/route_first_pass.rst). Figures that touch the SRAM macros are
+estimates, because the macros have only a typical timing view.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz, setup uncertainty 40 ps | setup WNS +24.0 ps at SS, extracted, 5% OCV | route_first_pass |
-| fabric clock | 200 MHz, uncertainty 150 ps | port-register skew 1.5 ps at SS (limit 250 ps); the worst setup endpoint at every corner is on clk, so hclk setup slack is at least +24.0 ps at SS; hclk hold is not reported apart from clk | route_first_pass |
-| hold (SS and FF) | 8 ps uncertainty | not met: -13.0 ps at SS (6 endpoints), -23.7 ps at FF (335 endpoints) | route_first_pass |
-| scan shift mode | 100 MHz, full scan | setup +1.04 ns, hold as in the functional mode; 16 chains shift in simulation | route_first_pass |
-| port budgets | 560, 440/500 ps and 2.0 ns | constrained from the mean clock arrival; 46 of 5,695 port registers more than 62.5 ps from it | route_first_pass |
-| outline | 1:1.3, 46% utilization, die at most 37,120 um2 | first pass: 165.186 x 214.650 um core (46.01%) in a 169.506 x 218.970 um die (1:1.292); the flow now gives a 168.966 x 219.656 um die (1:1.300, 37,114 um2) and a 46.04% core | route_first_pass, floorplan log of the third pass |
-| signal layers | M1 to M7, a third of M7 reserved | M2 to M7 used; 32.2% of the die's M7 tracks reserved | route_first_pass |
-| SLVT share | at most 35% of cells | 9.34% | route_first_pass |
-| static IR drop | at most 3% a rail | not met: VDD 3.86% at the east edge, VSS within 3% | route_first_pass |
-| DRC and routing | no marker beyond a stock block's | not met: 2 router markers, 338 deck markers in three rules | route_first_pass |
-| clock-pin slew | 60 ps | 39.7 ps at the typical corner; 64 tree pins over 60 ps at SS | route_first_pass |
+| core clock | 800 MHz, setup uncertainty 40 ps | not met: setup -2.3 ps at SS on one endpoint (u_lookup.l3_write_onehot), +215 ps at TT, extracted, 5% OCV | third pass |
+| fabric clock | 200 MHz, uncertainty 150 ps | met: every hclk path is inside the slack above; mean hclk arrival 80.6 ps at SS | third pass |
+| hold (SS and FF) | 8 ps uncertainty | not met: -13.3 ps at SS (5 endpoints), -16.9 ps at FF (71 endpoints), all on requester inputs | third pass |
+| scan shift mode | 100 MHz, full scan | setup +1.04 ns, hold as in the functional mode; 16 chains shift in simulation (first pass) | third pass |
+| port budgets | 560, 440/500 ps and 2.0 ns | constrained from the mean clock arrival; 2 of 5,695 port registers more than 62.5 ps from it, worst 83.3 ps | third pass |
+| outline | 1:1.3, 46% utilization, die at most 37,120 um2 | die 168.966 x 219.656 um (1:1.300, 37,114 um2), core 164.646 x 215.190 um at 46.04% | third pass |
+| signal layers | M1 to M7, a third of M7 reserved | M2 to M7 used; 3.2 um of every 9.6 um of M7 reserved | third pass |
+| SLVT share | at most 35% of cells | 9.34% | first pass |
+| static IR drop | at most 3% a rail | met: 2.35% (16.5 mV) on the worse rail | third pass |
+| DRC and routing | no marker beyond a stock block's | not met: 17 V1.S.3 deck markers, 43 router V1 markers at the grid's V1 keep-out | third pass |
+| clock-pin slew | 60 ps | 45.0 ps at the typical corner; the own check at SS ran on the first pass only (64 pins over) | third pass |
 | latency | full line to flit queue in at most 11 cycles | 10 cycles | bench, `+test=latency` |
 | throughput | `flits_per_kcycle` at least 250 | 250 | bench, `+test=workload` |
-| power | | 88.6 mW at the workload, 60.9 mW of it in the macros | route_first_pass |
-| size | about 48,000 instances, CAM_DEPTH 32 to 64 | 51,591 cells at synthesis, 70,636 placed cells, CAM_DEPTH 32 | route_first_pass |
+| power | | 88.7 mW at the workload, 60.8 mW of it in the macros | third pass |
+| size | about 48,000 instances, CAM_DEPTH 32 to 64 | 51,578 cells at synthesis, 64,101 placed cells, CAM_DEPTH 32 | third pass |
+| kit-update ECO | no banned cell, macros and pins in place, targets with raised capacitance | shown only on the first pass: 3,602 banned cells replaced, none left, frozen items kept; setup -91.9 ps, hold -10.4 ps | kit_eco_first_pass |
 
 ## Status
 
@@ -56,33 +60,32 @@ equivalence with the synthesized netlist and the RTL, structure, crossings,
 placement, grid, macros, LVS as far as the kit allows, parasitics, power, the
 constraints and the goals.
 
-Open, each in signoff/pending with its figure: hold at both corners on the
-requester input ports, slew on about 80 data pins, the spread of the port
-registers' clock arrival, the IR drop at the east edge, the DRC markers of
-the power grid (M7.W.2, M8.S.1, V1.S.3) and the router's two markers at the
-flit-queue RAM joints, the clock-tree pins over 60 ps at the slow corner, and
-the ECO for the kit update. An ECO stage on the routed database was tried and
-stopped in detailed routing (runs/route_first_pass.rst).
+Open, each in signoff/pending with its figure (third pass, before the repair
+after routing): setup by 2.3 ps on one endpoint, hold on the requester input
+ports at both corners, slew on 6 data pins, two port registers off the mean
+clock arrival, 17 V1.S.3 deck markers and 43 router markers beside the grid's
+V1 keep-out, and the clock-tree pins over 60 ps at the slow corner (own
+check, first pass). The IR drop is met with the new grid (2.35%), and the
+M7.W.2 and M8.S.1 markers are gone.
 
-The figures above come from the first pass. The scripts have changed since:
-the die is 1:1.3; the scan chains are stitched again in clock-tree order after
-the tree, which cut the hold endpoints after the tree from 14,069 to 5,538 and
-the hold buffers from 11,322 to 3,365 on the second pass's placement
-(runs/clock_scan.rst); the scan-input delay cells are gone; the grid has M8
-straps and feeds every rail end within 5 um (runs/grid.rst); the port budgets
-are read again after global route (runs/third_pass.rst); hold repair at
-global route keeps a 10 ps margin, because at 25 ps it put 18,743 endpoints
-under the margin and ended the stage at its buffer bound (RSZ-0060), and a
-repair after routing on extracted parasitics takes the rest and routes the
-nets at the route's markers again (`make fix`, runs/route_third_pass.rst).
+The scripts that produced the third pass: the die is 1:1.3; the scan chains
+are stitched again in clock-tree order after the tree, which cut the hold
+endpoints after the tree from 14,069 to 5,538 and the hold buffers from
+11,322 to 3,365 on the second pass's placement (runs/clock_scan.rst); the
+scan-input delay cells are gone; the grid has M8 straps and feeds every rail
+end within 5 um (runs/grid.rst); the port budgets are read again after
+global route (runs/third_pass.rst); and hold repair at global route keeps a
+10 ps margin, because at 25 ps it put 18,743 endpoints under the margin and
+ended the stage at its buffer bound (RSZ-0060). Placed cells fell from
+70,636 in the first pass to 64,101.
 
-The third pass reached detailed routing with these scripts: no overflow at
-global route, setup -1.2 ps and fast hold -7.1 ps there after repair, and a
-detailed route that kept 43 to 62 V1 cut-spacing markers through its
-stubborn-tile iterations, where the first pass's grid left two M4 markers.
-No final database, GDS or sign-off of the current scripts exists yet, so
-`make signoff` has not run end to end from a clean checkout, and none of
-these changes is yet shown in sign-off.
+The flow now ends the route with a repair on extracted parasitics (`make
+fix`: slew, setup, hold, and the nets at the route's markers routed again),
+run as an ECO on the routed database. On the third pass it added 541 hold
+cells and 61 buffers; its detailed route stopped with DRT-1231 on untouched
+scan pins in three sessions running and was started again, so no final
+database of it, and no sign-off of it, exists yet. `make signoff` has
+therefore not run end to end from a clean checkout with the current scripts.
 
 The clock tree is still the tree builder's, with about 410 ps of insertion
 delay, the gated and ungated trees parting at the trunk, and a register
