@@ -11,6 +11,9 @@ AHB-Lite on the fabric clock. The block is one flat level, `wcp`, on ASAP7 at
 
 ![final layout](runs/final.png)
 
+The picture is the third pass's final layout before the repair after routing
+(runs/route_third_pass.rst), drawn by scripts/layout_picture.py.
+
 The block is not signed off. It has been taken through every stage to GDS
 and through a whole sign-off run in both modes; the misses that remain are
 listed in signoff/pending and under Status.
