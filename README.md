@@ -136,8 +136,9 @@ and moved macros (`scripts/eco_check.tcl`, with `make eco_check_cases` on two
 bad inputs) and the raise of the wire capacitance (`make raise_check`), and
 runs the sign-off command on `signoff/wcp_eco.toml`. Each own check has a bad
 input under tests/cases/ on which it fails. Only SIGNOFF PASS counts as
-passed. The whole run has not yet been timed; its stages took about 3 h 30
-min on 8 threads for the block and 2 h 25 min on 4 threads for the ECO
+passed. The whole run has not been timed end to end. In the third pass the route
+stage alone took 3 h on 8 threads, 2 h 30 min of it in detailed routing, and
+the ECO's stages took 2 h 25 min on 4 threads on the first pass's database
 (runs/route_third_pass.rst, runs/kit_eco_first_pass.rst).
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
