@@ -158,5 +158,8 @@ The repair after routing
 The first ``make fix`` met DRT-1231 in each of its three route sessions
 (404, 730 and 555 s), two new scan pins in the first two and one in the
 third, and stopped. A second ``make fix`` continued from the database that
-the third session had written back. Its result and a sign-off of it are not
-part of this record.
+the third session had written back. Its first session passed iteration 0 and
+was at iteration 16 with 44 markers when this record was written, the same
+V1 markers at the keep-out, so its route will run through the stubborn-tile
+iterations as the stage's did. Its result and a sign-off of it are not part
+of this record.
