@@ -82,8 +82,8 @@ outline, clock tree and the M8 and M9 layers to the closed database.
 Results
 -------
 
-The ECO of the closed block has not run yet, because the block's own final
-database of the current scripts does not exist yet. The stages have run end
+The ECO of the closed block has not run yet, because the block's closed
+database, the routed result of the repair after routing, does not exist yet. The stages have run end
 to end once, on a copy of the first pass's database (run
 kit_eco_first_pass), which shows what the update changes on this design:
 
