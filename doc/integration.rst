@@ -99,9 +99,9 @@ regular vertical pattern across the whole block, are left free for the top
 level's buses: bands 3.2 um wide, every 9.6 um, the first full band from
 x = 7.296 um to 10.496 um and the last from 160.896 um to 164.096 um, plus
 the strip from the west edge to x = 0.896 um, each over the full height
-(the floorplan of the third pass). The LEF view marks each band's M7
-obstruction inset by half an M7 wire width. The LEF view leaves them free of obstructions, and no pin of
-the block is placed on them. M8 and M9 carry the block's power, so the top
+(the floorplan of the third pass). Inside the block each band is an M7
+routing obstruction inset by half an M7 wire width. The LEF view leaves the
+bands free of obstructions, and no pin of the block is placed on them. M8 and M9 carry the block's power, so the top
 level routes no signal over the block above M7.
 
 Power
@@ -128,7 +128,8 @@ view         content
 ===========  =================================================================
 GDS          layout of the block. The kit supplies no layout for the SRAM
              macros, so they appear as empty cells.
-LEF          abstract with size, pins, M1 to M7 obstructions and M9 supply pins
+LEF          abstract with size, pins, M1 to M7 obstructions (M7 open at
+             the reserved bands) and M9 supply pins
 Liberty      timing model at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), one file
              a corner
 netlist      final Verilog netlist, with scan
