@@ -68,7 +68,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
 
 # power grid
 $(BUILD)/pdn.stamp: $(BUILD)/2_floorplan.odb FORCE
-	@flow/stamp.sh $@ $< flow/pdn.tcl flow/settings.tcl flow/load.tcl
+	@flow/stamp.sh $@ $< flow/pdn.tcl flow/grid_v1.tcl flow/settings.tcl flow/load.tcl
 
 $(BUILD)/3_pdn.odb: $(BUILD)/pdn.stamp
 	$(call OPENROAD,pdn)
@@ -176,11 +176,21 @@ fix: $(FIX)/route.spef
 	  ECO_MARKERS=$(BUILD)/reports/route_drc.rpt
 
 # fill, final checks, extraction, database, DEF, SPEF and netlist
-$(BUILD)/final.stamp: fix FORCE
-	@flow/stamp.sh $@ $(FIX)/8_route.odb flow/final.tcl flow/summary.tcl flow/settings.tcl flow/load.tcl constraints/func.sdc
+$(BUILD)/final.stamp: fix $(BUILD)/cell_v1.tcl FORCE
+	@flow/stamp.sh $@ $(FIX)/8_route.odb $(BUILD)/cell_v1.tcl flow/final.tcl flow/grid_v1.tcl flow/summary.tcl \
+	  flow/settings.tcl flow/load.tcl constraints/func.sdc
 
 $(BUILD)/9_final.odb: $(BUILD)/final.stamp
-	FINAL_INPUT=$(FIX)/8_route.odb $(call OPENROAD,final)
+	FINAL_INPUT=$(FIX)/8_route.odb CELL_V1=$(BUILD)/cell_v1.tcl $(call OPENROAD,final)
+
+# the V1 cuts of every cell, from the kit's cell layouts, for the final stage's stack trim
+# (generated into the build folder at each run, never committed)
+$(BUILD)/cell_v1.stamp: FORCE
+	@flow/stamp.sh $@ flow/cell_v1.py $(CELL_GDS)
+
+$(BUILD)/cell_v1.tcl: $(BUILD)/cell_v1.stamp
+	klayout -zz -r flow/cell_v1.py -rd gds="$(CELL_GDS)" -rd out=$@.tmp
+	mv $@.tmp $@
 
 # layout from the final DEF and the cells' GDS; the SRAM macros have none and stay empty
 # The technology file names its LEFs relative to the DEF's folder, so it is written there.

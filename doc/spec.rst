@@ -838,11 +838,18 @@ to the core edge is kept free of cells.
 
 M8 carries straps 0.24 um wide over one VDD and one VSS rail every 5.4 um,
 from end to end of each rail segment, merged with the stack pads of their
-own net. They stop at the macro keep-outs. V1 is blocked in a 30 nm band
-above and below each rail stack, because the stack's outer V1 cuts and a
-router V1 on the next M2 track would otherwise stand 27 nm apart, under the
-30 nm that the layout rules want between V1 cuts without an M2 end cap
-(V1.S.3), which the technology LEF does not give the router.
+own net. They stop at the macro keep-outs.
+
+The layout rules want 30 nm corner to corner between V1 cuts without an M2
+end cap (V1.S.3), and the technology LEF gives the router 18 nm. A stack's
+V1 cuts have no end cap at their top and bottom edges, so V1 is blocked in a
+12 nm band along both edges of each stack, 12 nm longer than the stack at
+each end. With the router's own 18 nm from the band, its cuts stand at least
+30 nm from the stack. The kit's scan flip-flops also draw V1 cuts 36 nm from
+their lower edge that their LEF does not list, and a cell placed with one of
+them beside a stack cut would break the same rule. Once the cells are final,
+each stack cut within 30 nm of a cell's V1 (read from the cells' layout) is
+removed, and the stack keeps its other cuts.
 
 Joining the top level
 ~~~~~~~~~~~~~~~~~~~~~

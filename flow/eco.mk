@@ -24,7 +24,7 @@ eco: $(ECO)/final/wcp_eco.gds
 
 # The input's SPEF comes from its own final stage, so the ECO waits for that stage.
 $(ECO)/eco.stamp: $(ECO_AFTER) FORCE
-	@flow/stamp.sh $@ $(ECO_INPUT) $(ECO_SPEF) flow/eco.tcl flow/eco_route.tcl flow/summary.tcl flow/settings.tcl flow/load.tcl \
+	@flow/stamp.sh $@ $(ECO_INPUT) $(ECO_SPEF) flow/eco.tcl flow/grid_v1.tcl flow/eco_route.tcl flow/summary.tcl flow/settings.tcl flow/load.tcl \
 	  constraints/func.sdc $(ECO_EDITS) $(ECO_BANNED) $(ECO_LAYER_RC) $(ECO_MARKERS) "ECO_REPAIR=$(ECO_REPAIR)" \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) "DONT_USE=$(DONT_USE)"
 
@@ -36,7 +36,7 @@ $(ECO)/eco_placed.odb: $(ECO)/eco.stamp
 # A route that stops at a pin without access point has written the database back with that net
 # unrouted, and runs again in a new session. Each session has found one or two new such pins, all
 # on scan inputs of flip-flops that the ECO did not touch.
-ECO_ROUTE_ATTEMPTS ?= 5
+ECO_ROUTE_ATTEMPTS ?= 8
 $(ECO)/8_route.odb: $(ECO)/eco_placed.odb
 	rm -f $@
 	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
@@ -47,12 +47,12 @@ $(ECO)/8_route.odb: $(ECO)/eco_placed.odb
 	test -f $@
 
 # the final stage unchanged, run in the ECO's folder
-$(ECO)/final.stamp: $(ECO)/8_route.odb FORCE
-	@flow/stamp.sh $@ $< flow/final.tcl flow/summary.tcl flow/settings.tcl flow/load.tcl constraints/func.sdc \
-	  $(ECO_EXT_RULES)
+$(ECO)/final.stamp: $(ECO)/8_route.odb $(BUILD)/cell_v1.tcl FORCE
+	@flow/stamp.sh $@ $< $(BUILD)/cell_v1.tcl flow/final.tcl flow/grid_v1.tcl flow/summary.tcl flow/settings.tcl \
+	  flow/load.tcl constraints/func.sdc $(ECO_EXT_RULES)
 
 $(ECO)/9_final.odb: $(ECO)/final.stamp
-	BUILD=$(ECO) EXT_RULES=$(ECO_EXT_RULES) /usr/bin/time -f 'eco final: %e s, %M kB peak' openroad -exit -no_init -threads $(NUM_CORES) \
+	BUILD=$(ECO) EXT_RULES=$(ECO_EXT_RULES) CELL_V1=$(BUILD)/cell_v1.tcl /usr/bin/time -f 'eco final: %e s, %M kB peak' openroad -exit -no_init -threads $(NUM_CORES) \
 	  flow/final.tcl 2>&1 | tee $(ECO)/logs/final.log
 	for kind in odb def spef v; do mv -f $(ECO)/final/wcp_final.$$kind $(ECO)/final/wcp_eco.$$kind; done
 

@@ -269,5 +269,9 @@ if {[frozen_shapes] ne $frozen} {
     error "a macro, a pin or the outline moved"
 }
 
+# the grid's V1 keep-out as the grid stage now draws it (flow/grid_v1.tcl), for the route
+source $project/flow/grid_v1.tcl
+grid_v1_keepout $block
+
 write_db $build/eco_placed.tmp.odb
 file rename -force $build/eco_placed.tmp.odb $build/eco_placed.odb

@@ -21,6 +21,14 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# stack cuts beside the cells' own V1 (flow/grid_v1.tcl), once no cell moves any more
+# CELL_V1: the cells' V1 from their layout, written by flow/cell_v1.py
+source $project/flow/grid_v1.tcl
+if {![info exists ::env(CELL_V1)] || ![file exists $::env(CELL_V1)]} {
+    error "CELL_V1 names no file of the cells' V1"
+}
+grid_v1_trim $block $::env(CELL_V1)
+
 # every row filled
 set row_area 0
 foreach row [$block getRows] {

@@ -201,27 +201,9 @@ foreach {net first} {VDD 1 VSS 4} {
     }
 }
 
-# V1 keep-out beside the stacks
-# The top and bottom edges of a stack's V1 cuts have no M2 end cap, and neither has a V1 that the
-# router drops on a cell pin on the next M2 track, 27 nm away. The layout rules want 30 nm
-# between such cuts (V1.S.3), which the technology LEF does not give the router, so V1 is
-# blocked on both sides of every stack.
-set v1 [$tech findLayer V1]
-set margin [expr {round(0.030 * $dbu)}]
-set clear [$v1 getSpacing]
-foreach net {VDD VSS} {
-    foreach wire [[$block findNet $net] getSWires] {
-        foreach box [$wire getWires] {
-            if {![$box isVia]} continue
-            set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-            if {[[$via getBottomLayer] getName] ne "M1"} continue
-            set left [expr {[$box xMin] - $margin}]
-            set right [expr {[$box xMax] + $margin}]
-            odb::dbObstruction_create $block $v1 $left [expr {[$box yMax] + $clear}] $right [expr {[$box yMax] + $clear + $margin}]
-            odb::dbObstruction_create $block $v1 $left [expr {[$box yMin] - $clear - $margin}] $right [expr {[$box yMin] - $clear}]
-        }
-    }
-}
+# V1 keep-out beside the stacks (flow/grid_v1.tcl)
+source $project/flow/grid_v1.tcl
+grid_v1_keepout $block
 
 # every supply shape and pin in one piece
 foreach net {VDD VSS} {
