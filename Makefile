@@ -170,10 +170,13 @@ $(FIX)/route.spef: $(BUILD)/route_spef.stamp
 	  /usr/bin/time -f 'route spef: %e s, %M kB peak' openroad -exit -no_init -threads $(NUM_CORES) flow/eco_spef.tcl \
 	  2>&1 | tee $(FIX)/logs/route_spef.log
 
+# Every ECO variable is given, because a kit ECO's own settings would reach this make through
+# MAKEFLAGS (a kit ECO once repaired this stage with its banned cells).
 fix: $(FIX)/route.spef
 	$(MAKE) --no-print-directory $(FIX)/8_route.odb ECO=$(FIX) ECO_INPUT=$(BUILD)/8_route.odb \
 	  ECO_SPEF=$(FIX)/route.spef ECO_AFTER=$(FIX)/route.spef ECO_REPAIR="design setup hold" \
-	  ECO_MARKERS=$(BUILD)/reports/route_drc.rpt
+	  ECO_MARKERS=$(BUILD)/reports/route_drc.rpt ECO_EDITS=flow/port_registers.tcl ECO_HOLD_MARGIN= ECO_BANNED= \
+	  ECO_LAYER_RC= ECO_EXT_RULES=
 
 # fill, final checks, extraction, database, DEF, SPEF and netlist
 $(BUILD)/final.stamp: fix $(BUILD)/cell_v1.tcl FORCE
