@@ -39,16 +39,16 @@ Clock insertion delay
 ---------------------
 
 Mean clock arrival at the block's registers, from each clock port, in the
-sign-off of the third pass (before the repair after routing):
+sign-off of the third pass after the repair after routing (run fix_v1):
 
 =========  ========  ========  ========
 clock      SS        TT        FF
 =========  ========  ========  ========
-``clk``    395.3 ps  315.7 ps  273.4 ps
-``hclk``   80.6 ps   not read  54.6 ps
+``clk``    393.0 ps  313.7 ps  271.5 ps
+``hclk``   80.6 ps   63.6 ps   54.6 ps
 =========  ========  ========  ========
 
-Sign-off reports a clock skew of 141 ps in the same run. The top level
+Sign-off reports a clock skew of 139 ps in the same run. The top level
 balances its clock to the block's ``clk`` pin against these means, and the
 port budgets below are referred to them.
 
@@ -112,8 +112,8 @@ its supply pins. The top level's grid connects to each strap. The block's
 static drop budget of 3% per rail is measured from its M9 straps, so the
 drop of the top level's grid up to those straps comes on top and must be
 budgeted at the top. The block itself takes 2.35% (16.5 mV) on the worse
-rail with ideal supplies on its M9 straps (sign-off of the third pass, before
-the repair after routing), which leaves 0.65% of the 3% to the top level
+rail with ideal supplies on its M9 straps (sign-off of the third pass after
+the repair after routing, run fix_v1), which leaves 0.65% of the 3% to the top level
 if the two must share it. The estimated workload power is about 102 mW, or 162 mA
 at 0.63 V.
 

@@ -30,6 +30,10 @@ third pass, hold 25 ps    global rt   n/a       n/a   +3.4   0         n/a  n/a 
 third pass, hold 10 ps    global rt   -1.2      -0.0  -7.1   0         n/a  n/a     route_third_pass.rst
 kit ECO on first pass     final       -91.0     -0.2  -10.4  n/a       2    n/a     kit_eco_first_pass.rst
 third pass, sign-off      final       -2.3      -0.0  -16.9  0         43   19,248  route_third_pass.rst
+trial tree, clock tree    clock tree  +88.5     0     +10.0  n/a       n/a  n/a     clock_tree_trial.rst
+trial tree, global route  global rt   -24.8     -0.1  -68.3  0         n/a  n/a     clock_tree_trial.rst
+fix_v1, repair and final  final       +7.7      0     +8.8   n/a       0    n/a     grid_v1.rst
+fix_v1, sign-off          final       +7.7      0     +8.8   0         0    19,308  fix_third_pass.rst
 ========================  ==========  ========  ====  =====  ========  ===  ======  ====================
 
 Hold figures are the fast corner's. The trial's detailed route stopped on
@@ -46,5 +50,9 @@ pass's sign-off row is before the repair after routing; its DRC column is
 the router's markers (the deck had 17 more). The
 first pass's sign-off row gives
 sign-off's own timing on extracted parasitics and the router's markers; its
-area is cell area (11,598 um2) and macro area. The bench, mutants and
+area is cell area (11,598 um2) and macro area. The trial tree's rows
+are from the same placement with the grid's new V1 bands; the run was
+stopped before detailed routing. The fix_v1 rows are the third pass after
+the repair after routing, first the flow's own extraction and then
+sign-off, which passed. The bench, mutants and
 coverage on the RTL are in bench_rtl.rst.

@@ -205,7 +205,9 @@ foreach net [$block getNets] {
 expect {$crossing == 0} "no supply shape on the reserved M7 tracks ($crossing)"
 
 # layers: signals on M1 to M7, supply straps on M1, M8 and M9
+# A routed net's layers are read from its wire, segment by segment and via by via.
 set high_signals 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         foreach swire [$net getSWires] {
@@ -221,11 +223,22 @@ foreach net [$block getNets] {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach layer {M8 M9 Pad} {
-            if {[string match "*$layer*" [$wire getLayers]]} {
-                incr high_signals
-            }
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    while 1 {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        if {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+            set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+            set layer [[$via getTopLayer] getName]
+        } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                                   $odb::dbWireDecoder_VWIRE]} {
+            set layer [[$decoder getLayer] getName]
+        } else {
+            continue
+        }
+        if {$layer in {M8 M9 Pad}} {
+            incr high_signals
         }
     }
 }
@@ -271,6 +284,9 @@ proc chain_step {net depth} {
     return [list "" {}]
 }
 
+# Port buffers and the hold cells of the repairs stand between flops on the final database, so
+# the walk passes up to eight of them.
+set chain_buffers 8
 set seen 0
 for {set chain 0} {$chain < $core_chains + $fabric_chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -279,7 +295,7 @@ for {set chain 0} {$chain < $core_chains + $fabric_chains} {incr chain} {
     set last ""
     set outputs {}
     while {$net ne "NULL" && $length <= [llength $scan]} {
-        lassign [chain_step $net 3] next outputs
+        lassign [chain_step $net $chain_buffers] next outputs
         if {$next eq ""} break
         incr length
         set last $next

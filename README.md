@@ -11,12 +11,15 @@ AHB-Lite on the fabric clock. The block is one flat level, `wcp`, on ASAP7 at
 
 ![final layout](runs/final.png)
 
-The picture is the third pass's final layout before the repair after routing
-(runs/route_third_pass.rst), drawn by scripts/layout_picture.py.
+The picture is the third pass's final layout after the repair after routing
+(run fix_v1, runs/fix_third_pass.rst), drawn by scripts/layout_picture.py.
 
-The block is not signed off. It has been taken through every stage to GDS
-and through a whole sign-off run in both modes; the misses that remain are
-listed in signoff/pending and under Status.
+`signoff run signoff/wcp.toml` gives SIGNOFF PASS on the third pass's final
+database (run fix_v1). The block is still not signed off as a whole, because
+one of the project's own checks fails (the clock-tree pin slew at the slow
+and fast corners, signoff/pending), the kit-update ECO has not yet passed
+its own sign-off, and `make signoff` has not run end to end from a clean
+checkout.
 
 The RTL is frozen at `CAM_DEPTH` 32. Synthesis gives 51,591 cells of
 7,981.2 um2 beside 8,331.1 um2 of macros. The die that the top level reserves
@@ -28,80 +31,64 @@ review finding or a failing test.
 ## Targets and results
 
 Figures come from the sign-off run named in the last column (run records in
-runs/). `third pass` is `signoff run` on the third pass's routed database
-before the repair after routing (runs/route_third_pass.rst), with the
-current scripts; `first pass` is the first whole sign-off
-(runs/route_first_pass.rst). Figures that touch the SRAM macros are
-estimates, because the macros have only a typical timing view.
+runs/). `fix_v1` is `signoff run signoff/wcp.toml --record` on the third
+pass's final database after the repair after routing, with the current
+scripts (runs/fix_third_pass.rst, runs/signoff.csv); `first pass` is the
+first whole sign-off (runs/route_first_pass.rst). Figures that touch the
+SRAM macros are estimates, because the macros have only a typical timing
+view.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz, setup uncertainty 40 ps | not met: setup -2.3 ps at SS on one endpoint (u_lookup.l3_write_onehot), +215 ps at TT, extracted, 5% OCV | third pass |
-| fabric clock | 200 MHz, uncertainty 150 ps | met: every hclk path is inside the slack above; mean hclk arrival 80.6 ps at SS | third pass |
-| hold (SS and FF) | 8 ps uncertainty | not met: -13.3 ps at SS (5 endpoints), -16.9 ps at FF (71 endpoints), all on requester inputs | third pass |
-| scan shift mode | 100 MHz, full scan | setup +1.04 ns, hold as in the functional mode; 16 chains shift in simulation (first pass) | third pass |
-| port budgets | 560, 440/500 ps and 2.0 ns | constrained from the mean clock arrival; 2 of 5,695 port registers more than 62.5 ps from it, worst 83.3 ps | third pass |
-| outline | 1:1.3, 46% utilization, die at most 37,120 um2 | die 168.966 x 219.656 um (1:1.300, 37,114 um2), core 164.646 x 215.190 um at 46.04% | third pass |
-| signal layers | M1 to M7, a third of M7 reserved | M2 to M7 used; 3.2 um of every 9.6 um of M7 reserved | third pass |
-| SLVT share | at most 35% of cells | 9.34% | first pass |
-| static IR drop | at most 3% a rail | met: 2.35% (16.5 mV) on the worse rail | third pass |
-| DRC and routing | no marker beyond a stock block's | not met: 17 V1.S.3 deck markers, 43 router V1 markers at the grid's V1 keep-out | third pass |
-| clock-pin slew | 60 ps | 45.0 ps at the typical corner; the own check at SS ran on the first pass only (64 pins over) | third pass |
+| core clock | 800 MHz, setup uncertainty 40 ps | met: setup +7.7 ps at SS, +220.2 ps at TT, +304.3 ps at FF, extracted, 5% OCV | fix_v1 |
+| fabric clock | 200 MHz, uncertainty 150 ps | met: every hclk path is inside the slack above; mean hclk arrival 80.6 ps at SS | fix_v1 |
+| hold (SS and FF) | 8 ps uncertainty | met: +13.5 ps at SS, +17.6 ps at TT, +8.8 ps at FF | fix_v1 |
+| scan shift mode | 100 MHz, full scan | setup +1.04 ns at SS, hold as in the functional mode; 16 chains (15 x 1,030 and 62 flops) shift 0 wrong bits in simulation (own check) | fix_v1 |
+| port budgets | 560, 440/500 ps and 2.0 ns | met: constrained from the mean clock arrival; every one of the 5,695 port registers within 62.5 ps of it (worst 45.1 ps) | fix_v1 |
+| outline | 1:1.3, 46% utilization, die at most 37,120 um2 | die 168.966 x 219.656 um (1:1.300, 37,114 um2), core 164.646 x 215.190 um at 46.04% | fix_v1 |
+| signal layers | M1 to M7, a third of M7 reserved | M2 to M7 used; 3.2 um of every 9.6 um of M7 reserved | fix_v1 |
+| SLVT share | at most 35% of cells | 10.35% (6,694 of 64,703 cells, own check) | fix_v1 |
+| static IR drop | at most 3% a rail | met: 2.35% (16.5 mV) on the worse rail | fix_v1 |
+| DRC and routing | no marker beyond a stock block's | met: no router marker, no deck marker outside the stock classes | fix_v1 |
+| clock-pin slew | 60 ps | 44.2 ps at the typical corner (sign-off); not met at SS and FF (own check): 87 and 38 pins over, worst 154.2 ps | fix_v1 |
 | latency | full line to flit queue in at most 11 cycles | 10 cycles | bench, `+test=latency` |
 | throughput | `flits_per_kcycle` at least 250 | 250 | bench, `+test=workload` |
-| power | | 88.7 mW at the workload, 60.8 mW of it in the macros | third pass |
-| size | about 48,000 instances, CAM_DEPTH 32 to 64 | 51,578 cells at synthesis, 64,101 placed cells, CAM_DEPTH 32 | third pass |
+| power | | 88.7 mW at the workload, 60.8 mW of it in the macros | fix_v1 |
+| size | about 48,000 instances, CAM_DEPTH 32 to 64 | 51,578 cells at synthesis, 64,703 placed cells, CAM_DEPTH 32 | fix_v1 |
 | kit-update ECO | no banned cell, macros and pins in place, targets with raised capacitance | shown only on the first pass: 3,602 banned cells replaced, none left, frozen items kept; setup -91.9 ps, hold -10.4 ps | kit_eco_first_pass |
 
 ## Status
 
 Closed: the specification and interface, the protocol models, the RTL at full
 size, the testbench (12 runs), mutants and coverage on the RTL, synthesis,
-floorplan, power grid, scan, placement, clock tree, routing, fill, GDS and
-the hand-off views. Sign-off passes the bench, gate-level simulation,
-equivalence with the synthesized netlist and the RTL, structure, crossings,
-placement, grid, macros, LVS as far as the kit allows, parasitics, power, the
-constraints and the goals.
+floorplan, power grid, scan, placement, clock tree, routing, the repair after
+routing, fill, GDS and the hand-off views. On the third pass's final database
+the sign-off command passes every check (28 passed, run fix_v1): bench,
+gate-level simulation, equivalence, structure, crossings, placement, grid,
+macros, LVS as far as the kit allows, parasitics, setup and hold in both
+modes at SS, TT and FF, port budgets and port-register skew, clocks,
+electrical limits, power, routing, DRC and IR drop.
 
-Open, each in signoff/pending with its figure (third pass, before the repair
-after routing): setup by 2.3 ps on one endpoint, hold on the requester input
-ports at both corners, slew on 6 data pins, two port registers off the mean
-clock arrival, 17 V1.S.3 deck markers and 43 router markers beside the grid's
-V1 keep-out, and the clock-tree pins over 60 ps at the slow corner (own
-check, first pass). The IR drop is met with the new grid (2.35%), and the
-M7.W.2 and M8.S.1 markers are gone.
+Open (signoff/pending): the slew at clock-tree pins, which the project's own
+check reads at SS and FF (87 and 38 pins over 60 ps, worst 154.2 ps), from
+the tree builder's long branch wires. The clock tree is still the tree
+builder's, with about 393 ps of insertion at SS and 139 ps of skew. A tree
+built from the floorplan was better at the tree stage but worse at global
+route (runs/clock_tree_trial.rst), and was not taken.
 
-The scripts that produced the third pass: the die is 1:1.3; the scan chains
-are stitched again in clock-tree order after the tree, which cut the hold
-endpoints after the tree from 14,069 to 5,538 and the hold buffers from
-11,322 to 3,365 on the second pass's placement (runs/clock_scan.rst); the
-scan-input delay cells are gone; the grid has M8 straps and feeds every rail
-end within 5 um (runs/grid.rst); the port budgets are read again after
-global route (runs/third_pass.rst); and hold repair at global route keeps a
-10 ps margin, because at 25 ps it put 18,743 endpoints under the margin and
-ended the stage at its buffer bound (RSZ-0060). Placed cells fell from
-70,636 in the first pass to 64,101.
-
-The flow now ends the route with a repair on extracted parasitics (`make
-fix`: slew, setup, hold, and the nets at the route's markers routed again),
-run as an ECO on the routed database. On the third pass it added 541 hold
-cells and 61 buffers; its detailed route stopped with DRT-1231 on untouched
-scan pins in three sessions running and was started again, so no final
-database of it, and no sign-off of it, exists yet. `make signoff` has
-therefore not run end to end from a clean checkout with the current scripts.
-
-The clock tree is still the tree builder's, with about 410 ps of insertion
-delay, the gated and ungated trees parting at the trunk, and a register
-arrival spread of 330 to 417 ps after the tree that widens to 384 to 505 ps
-at global route; a rebuilt top tree was tried and not taken.
+The repair after routing (`make fix`) runs as an ECO on the routed database:
+the port registers that the tree left more than 55 ps from the mean arrival
+move to a leaf at the mean (2 on the third pass), then slew, setup and hold
+are repaired on extracted parasitics and the changed nets routed again. Its
+detailed route stops with DRT-1231 on untouched scan pins and is started
+again, three times on the third pass. The grid's V1 bands and the stack
+trim beside the cells' own V1 (runs/grid_v1.rst) took the route from 43
+markers to none and the deck from 17 V1.S.3 markers to none. The stages up
+to the route of this database ran with the earlier V1 bands.
 
 The kit update (doc/eco.rst) is derived by script and applied by
 `make kit_eco` in two rounds, banned cells first and then repair on the
-raised capacitance. Its stages have run end to end only on a copy of the
-first pass (runs/kit_eco_first_pass.rst): 3,602 banned instances replaced,
-none left, every macro in place, but setup -91.0 ps at SS after the repair
-round. The ECO of the closed block, its sign-off and the committed views of
-its database (views/eco) are still to come.
+raised capacitance. Its run on the closed database had not ended at this commit; the figures of the trial on the first pass are in doc/eco.rst.
 
 ## Tools
 
