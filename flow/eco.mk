@@ -72,8 +72,16 @@ $(ECO)/final/wcp_eco.gds: $(ECO)/9_final.odb
 KIT := $(BUILD)/kit_update
 KIT_CELLS := $(BUILD)/kit_cells
 
-$(KIT_CELLS)/raised.spef: $(KIT)/raised_rc.tcl flow/eco_spef.tcl FORCE
+.PHONY: kit_cells
+kit_cells: $(KIT)/raised_rc.tcl
 	$(MAKE) --no-print-directory $(KIT_CELLS)/8_route.odb ECO=$(KIT_CELLS) ECO_BANNED=$(KIT)/banned_cells.txt ECO_REPAIR=
+
+# A SPEF carries the date of its extraction, and the second round's stamp hashes it, so the SPEF is
+# extracted again only when its own inputs change.
+$(KIT_CELLS)/raised_spef.stamp: kit_cells FORCE
+	@flow/stamp.sh $@ $(KIT_CELLS)/8_route.odb $(KIT)/raised_rc.tcl flow/eco_spef.tcl flow/load.tcl flow/settings.tcl
+
+$(KIT_CELLS)/raised.spef: $(KIT_CELLS)/raised_spef.stamp
 	BUILD=$(KIT_CELLS) ECO_INPUT=$(KIT_CELLS)/8_route.odb ECO_LAYER_RC=$(KIT)/raised_rc.tcl \
 	  /usr/bin/time -f 'eco spef: %e s, %M kB peak' openroad -exit -no_init -threads $(NUM_CORES) flow/eco_spef.tcl \
 	  2>&1 | tee $(KIT_CELLS)/logs/eco_spef.log

@@ -98,3 +98,29 @@ buffers and hold cells between flops.
 
 Still open: the clock-tree pins over 60 ps (own check, 87 at SS and 38 at
 FF in both modes), from the tree builder's long branch wires.
+
+Cells by class
+--------------
+
+scripts/cell_classes.tcl on the final database (sign-off's 64,703 placed
+cells leave out the well taps):
+
+==============  ======  ========
+class           cells   area um2
+==============  ======  ========
+logic           32,149  3,162.6
+registers       15,518  5,655.9
+clock tree      3,211   658.8
+repair buffers  4,252   616.3
+port buffers    3,151   229.7
+hold cells      6,404   653.2
+ties            18      0.8
+taps            5,041   147.0
+placed cells    69,744  11,124.3
+==============  ======  ========
+
+Hold cells are still a tenth of the placed cells (the logs of the tree
+stage, the global-route repair and the repair after routing count 3,347, 819
+and 541 inserted, and the class script counts every HB cell and hold
+instance). They follow from the tree's spread and the requester inputs'
+hold, both open under the clock tree.

@@ -5,7 +5,8 @@ Generated files. ``make eco_views_commit`` writes them with ``flow/views.tcl`` f
 final database (``build/wcp/kit_eco/final/wcp_eco.odb`` and its parasitics, extracted with the
 raised extraction rules of the kit update) and copies them here:
 
-- ``wcp.lef``: abstract of the block, from ``write_abstract_lef -bloat_occupied_layers``.
+- ``wcp.lef``: abstract of the block, from ``write_abstract_lef -bloat_occupied_layers``, with the
+  M7 obstruction rewritten as the pieces between the reserved M7 bands.
 - ``wcp_slow.lib``: timing model at SS, from ``write_timing_model`` with only the SS libraries loaded.
 - ``wcp_fast.lib``: timing model at FF, from ``write_timing_model`` with only the FF libraries loaded.
 
