@@ -82,24 +82,62 @@ outline, clock tree and the M8 and M9 layers to the closed database.
 Results
 -------
 
-The ECO of the closed block has not run yet, because the block's closed
-database, the routed result of the repair after routing, does not exist yet. The stages have run end
-to end once, on a copy of the first pass's database (run
-kit_eco_first_pass), which shows what the update changes on this design:
+The ECO ran on the third pass's closed database, the final database of run
+fix_v1, which the sign-off command passes (run kit_v1, 8 threads). The
+tables below give the flow's own extraction, with the raised rules after
+the update.
 
 ============================  ==================================================
-change                        first pass, trial
+change                        kit_v1
 ============================  ==================================================
 banned instances replaced     3,602: OAI22x1 3,530, AOI211x1 39, AOI22x1 15 in
-                              RVT, and 18 in LVT and SLVT
+                              RVT, and 18 in LVT and SLVT, each by its AO or OA
+                              cell and an INVx1
 cells added, round 1          7,204 (3,602 AO or OA cells and 3,602 INVx1)
-cells added, round 2          1,681 (1,582 HB4xp67 hold cells, 99 buffers)
-cells resized, round 2        11 (4 of them by threshold flavour)
-nets routed again             10,720 in round 1, 3,362 in round 2
+cells added, round 2          114 (42 HB4xp67 hold cells, 72 buffers)
+cells changed, round 2        280 (resized by repair)
+nets routed again             10,608 in round 1, 1,062 in round 2
+route sessions                2 in round 1, 2 in round 2 (one DRT-1231 each)
 ============================  ==================================================
 
-Before the repair round the raised capacitance cost 10.7 ps of setup at SS
-(WNS -10.7 ps) and left fast-corner hold at -23.9 ps. After it, hold was
--10.4 ps at FF and setup -91.0 ps at SS, on requester inputs where three new
-hold cells and their detoured wires meet. So the repair round as it stands
-trades setup for hold at the crowded edges; the trial record gives the path.
+The ECO's sign-off (``signoff run signoff/wcp_eco.toml``, run kit_v1) gives
+SIGNOFF PASS, 30 checks passed, with its [frozen] table unchanged in ports,
+pins, pin order, outline, clock tree and M8 and M9, and counts against the
+closed database 7,318 cells added, 3,602 removed, 278 resized and 7 moved,
+and 11,693 nets routed again.
+
+==========================  ==============  =====================  ===============
+figure                      closed block    round 1, raised rules  after round 2
+==========================  ==============  =====================  ===============
+setup WNS at SS             +7.7 ps         -20.5 ps (TNS -0.17)   +12.1 ps
+hold WNS at SS / FF         +13.5 / +8.8    +8.3 / +6.8 ps         +11.4 / +6.4 ps
+clk mean arrival at SS      421.0 ps        429.6 ps               429.7 ps
+clock pins over 60 ps, SS   62              71                     71
+==========================  ==============  =====================  ===============
+
+``make kit_margin`` timed the closed database once with the raised rules
+and no repair. The update costs the CAM paths 7.0 ps (330.0 to 322.9 ps of
+slack) and the packer paths 14.5 ps (105.1 to 90.6 ps), so both keep more
+slack than the update takes. The block's worst path, which is neither,
+loses 26.8 ps (+7.7 to -19.1 ps), and the repair round wins it back.
+
+The trial on the first pass's database (runs/kit_eco_first_pass.rst) had
+ended at -91.0 ps of setup, where three hold cells and their detours met on
+a requester input. On the closed database the repair round needed 42 hold
+cells instead of 1,582; the closed block entered the update with positive
+hold at both corners, and the raise left it positive (+8.3 and +6.8 ps).
+
+Sign-off of the ECO database against the closed block (both SIGNOFF PASS):
+
+=============================  ==============  ===============
+figure                         fix_v1          kit_v1
+=============================  ==============  ===============
+setup WNS at SS / TT           +7.7 / +220.2   +12.1 / +217.3
+hold WNS at SS / FF            +13.5 / +8.8    +11.4 / +6.4
+worst port register off mean   45.1 ps         49.5 ps
+clk mean arrival at SS         393.0 ps        401.2 ps
+static IR drop, worse rail     2.35%           2.40%
+power at the workload          88.7 mW         89.3 mW
+placed cells                   64,703          68,419
+cell area                      10,977 um2      11,148 um2
+=============================  ==============  ===============

@@ -9,17 +9,21 @@ sent as one 64-byte quarter-flit per cycle. Registers are reached over
 AHB-Lite on the fabric clock. The block is one flat level, `wcp`, on ASAP7 at
 800 MHz with 13 SRAM macros (nine 64x64 register files, four 64x256 RAMs).
 
-![final layout](runs/final.png)
+![ECO layout](runs/eco.png)
 
-The picture is the third pass's final layout after the repair after routing
-(run fix_v1, runs/fix_third_pass.rst), drawn by scripts/layout_picture.py.
+The picture is the kit-update ECO's final layout (run kit_v1, doc/eco.rst),
+drawn by scripts/layout_picture.py; runs/final.png is the closed block's
+(run fix_v1, runs/fix_third_pass.rst).
 
 `signoff run signoff/wcp.toml` gives SIGNOFF PASS on the third pass's final
-database (run fix_v1). The block is still not signed off as a whole, because
-one of the project's own checks fails (the clock-tree pin slew at the slow
-and fast corners, signoff/pending), the kit-update ECO has not yet passed
-its own sign-off, and `make signoff` has not run end to end from a clean
-checkout.
+database (run fix_v1), and `signoff run signoff/wcp_eco.toml` gives SIGNOFF
+PASS on the kit-update ECO of it (run kit_v1). The block is still not signed
+off as a whole, because one of the project's own checks fails on the
+closed block (the clock-tree pin slew at the slow and fast corners,
+signoff/pending) and has not run on the ECO database, whose own extraction
+shows 71 clock-tree pins over 60 ps at SS, and
+`make signoff` has not run end to end from a clean checkout. Release 1.0 is
+not made.
 
 The RTL is frozen at `CAM_DEPTH` 32. Synthesis gives 51,591 cells of
 7,981.2 um2 beside 8,331.1 um2 of macros. The die that the top level reserves
@@ -55,7 +59,7 @@ view.
 | throughput | `flits_per_kcycle` at least 250 | 250 | bench, `+test=workload` |
 | power | | 88.7 mW at the workload, 60.8 mW of it in the macros | fix_v1 |
 | size | about 48,000 instances, CAM_DEPTH 32 to 64 | 51,578 cells at synthesis, 64,703 placed cells, CAM_DEPTH 32 | fix_v1 |
-| kit-update ECO | no banned cell, macros and pins in place, targets with raised capacitance | shown only on the first pass: 3,602 banned cells replaced, none left, frozen items kept; setup -91.9 ps, hold -10.4 ps | kit_eco_first_pass |
+| kit-update ECO | no banned cell, macros and pins in place, targets with raised capacitance | met: SIGNOFF PASS with the raised rules; 3,602 banned cells replaced, none left (own check), frozen items kept; setup +12.1 ps at SS, hold +11.4 ps at SS and +6.4 ps at FF, port registers within 49.5 ps, IR 2.40%; clock-pin slew not met at SS (71 pins over 60 ps in the flow's extraction; the own check has not run on this database) | kit_v1 |
 
 ## Status
 
@@ -88,7 +92,14 @@ to the route of this database ran with the earlier V1 bands.
 
 The kit update (doc/eco.rst) is derived by script and applied by
 `make kit_eco` in two rounds, banned cells first and then repair on the
-raised capacitance. Its run on the closed database had not ended at this commit; the figures of the trial on the first pass are in doc/eco.rst.
+raised capacitance. On the closed database (run kit_v1) it replaced the
+3,602 banned instances, and its repair round added 42 hold cells and 72
+buffers and resized 278 cells; its sign-off passes with the raised
+extraction rules at every corner. Timed once with the raised rules and no
+repair, the closed database loses 7.0 ps on the CAM paths and 14.5 ps on
+the packer paths, both within their slack (`make kit_margin`). The abstract
+LEF and the SS and FF timing models of the ECO database are committed in
+views/eco and checked by the ECO's sign-off ([[rebuilt]]).
 
 ## Tools
 
