@@ -60,8 +60,8 @@ The repair runs on extracted parasitics, not on global-route estimates,
 because estimates from the global routes of a routed database put the clock
 arrivals about 100 ps early and stop repair_design (RSZ-0074). A detailed
 route that stops on a pin without an access point (DRT-1231), on a net that
-the ECO did not touch, destroys that net's wires and runs again, up to three
-times.
+the ECO did not touch, destroys that net's wires and runs again, in up to
+eight sessions.
 
 The final stage then runs unchanged on the ECO's folder, with the raised
 extraction rules, and writes ``build/wcp/kit_eco/final/wcp_eco.*``. The

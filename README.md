@@ -134,10 +134,12 @@ and moved macros (`scripts/eco_check.tcl`, with `make eco_check_cases` on two
 bad inputs) and the raise of the wire capacitance (`make raise_check`), and
 runs the sign-off command on `signoff/wcp_eco.toml`. Each own check has a bad
 input under tests/cases/ on which it fails. Only SIGNOFF PASS counts as
-passed. The whole run has not been timed end to end. In the third pass the route
-stage alone took 3 h on 8 threads, 2 h 30 min of it in detailed routing, and
-the ECO's stages took 2 h 25 min on 4 threads on the first pass's database
-(runs/route_third_pass.rst, runs/kit_eco_first_pass.rst).
+passed. The whole run has not been timed end to end. On 8 threads, in the third
+pass, the route stage took 3 h (2 h 30 min of detailed routing, most of it
+on the V1 markers that the grid's new bands remove), the repair after
+routing about 35 min with its four route sessions, each sign-off command
+about 40 min, and the kit ECO's two rounds about 1 h 10 min
+(runs/route_third_pass.rst, runs/fix_third_pass.rst, doc/eco.rst).
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `route`, `final`, `gds`, `views` (abstract LEF, Liberty at the slow and fast
