@@ -248,7 +248,7 @@ eco_views_commit: eco_views
 
 # sign-off: the whole command on the final layout, then the project's own checks of the targets
 # that the command does not measure; each step is counted, and only SIGNOFF PASS counts as passed
-.PHONY: signoff signoff-command eco-signoff-command scan_shift slvt_share clock_slew check_final
+.PHONY: signoff signoff-command eco-signoff-command scan_shift slvt_share clock_slew eco_clock_slew check_final
 signoff-command:
 	signoff run signoff/wcp.toml --record 2>&1 | tee $(BUILD)/logs/signoff.log
 	tail -1 $(BUILD)/logs/signoff.log | grep -q "^SIGNOFF PASS"
@@ -268,6 +268,10 @@ clock_slew: $(BUILD)/9_final.odb
 	CLOCK_DB=$(BUILD)/final/wcp_final.odb CLOCK_SPEF=$(BUILD)/final/wcp_final.spef \
 	  openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_slew.tcl
 
+eco_clock_slew:
+	CLOCK_DB=$(ECO_DIR)/final/wcp_eco.odb CLOCK_SPEF=$(ECO_DIR)/final/wcp_eco.spef \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_slew.tcl
+
 check_final: $(BUILD)/9_final.odb
 	CHECK_PART=placed PLACED_DB=$(BUILD)/final/wcp_final.odb \
 	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
@@ -275,7 +279,7 @@ check_final: $(BUILD)/9_final.odb
 signoff: gds views
 	@passed=0; failed=0; \
 	for step in signoff-command scan_shift slvt_share clock_slew check_final check_floorplan xcheck \
-	            raise_check eco_views eco_check eco_check_cases eco-signoff-command; do \
+	            raise_check eco_views eco_check eco_check_cases eco_clock_slew eco-signoff-command; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
 	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \

@@ -124,3 +124,16 @@ stage, the global-route repair and the repair after routing count 3,347, 819
 and 541 inserted, and the class script counts every HB cell and hold
 instance). They follow from the tree's spread and the requester inputs'
 hold, both open under the clock tree.
+
+Release bars
+------------
+
+``signoff run signoff/wcp.toml --release`` on the same database:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS wcp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars of the sign-off command pass. The project's own clock-slew
+check still fails, so release 1.0 is not made.

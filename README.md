@@ -20,10 +20,10 @@ database (run fix_v1), and `signoff run signoff/wcp_eco.toml` gives SIGNOFF
 PASS on the kit-update ECO of it (run kit_v1). The block is still not signed
 off as a whole, because one of the project's own checks fails on the
 closed block (the clock-tree pin slew at the slow and fast corners,
-signoff/pending) and has not run on the ECO database, whose own extraction
-shows 71 clock-tree pins over 60 ps at SS, and
-`make signoff` has not run end to end from a clean checkout. Release 1.0 is
-not made.
+signoff/pending) and on the ECO database, and
+`make signoff` has not run end to end from a clean checkout. `signoff run
+--release` passes on the closed block (runs/fix_third_pass.rst) ECO_RELEASE.
+Release 1.0 is not made while the own check fails.
 
 The RTL is frozen at `CAM_DEPTH` 32. Synthesis gives 51,591 cells of
 7,981.2 um2 beside 8,331.1 um2 of macros. The die that the top level reserves
@@ -59,7 +59,7 @@ view.
 | throughput | `flits_per_kcycle` at least 250 | 250 | bench, `+test=workload` |
 | power | | 88.7 mW at the workload, 60.8 mW of it in the macros | fix_v1 |
 | size | about 48,000 instances, CAM_DEPTH 32 to 64 | 51,578 cells at synthesis, 64,703 placed cells, CAM_DEPTH 32 | fix_v1 |
-| kit-update ECO | no banned cell, macros and pins in place, targets with raised capacitance | met: SIGNOFF PASS with the raised rules; 3,602 banned cells replaced, none left (own check), frozen items kept; setup +12.1 ps at SS, hold +11.4 ps at SS and +6.4 ps at FF, port registers within 49.5 ps, IR 2.40%; clock-pin slew not met at SS (71 pins over 60 ps in the flow's extraction; the own check has not run on this database) | kit_v1 |
+| kit-update ECO | no banned cell, macros and pins in place, targets with raised capacitance | met: SIGNOFF PASS with the raised rules; 3,602 banned cells replaced, none left (own check), frozen items kept; setup +12.1 ps at SS, hold +11.4 ps at SS and +6.4 ps at FF, port registers within 49.5 ps, IR 2.40%; clock-pin slew not met at SS and FF (own check: 96 and 47 pins over 60 ps, worst 162.9 ps) | kit_v1 |
 
 ## Status
 
@@ -127,7 +127,7 @@ the repair after routing, and runs the sign-off command, then the project's own
 checks of what the command does not measure: the scan shift simulation
 through every chain (`scripts/scan_shift.py`), the SLVT share
 (`scripts/slvt_share.tcl`), the slew at every clock-tree pin in both modes and
-corners (`scripts/clock_slew.tcl`), the floorplan check on the final database
+corners (`scripts/clock_slew.tcl`, on the closed block and on the ECO), the floorplan check on the final database
 and the four-state simulation. It then takes the kit update as an ECO on the
 closed database (`make kit_eco`, `make eco_views`), checks it for banned cells
 and moved macros (`scripts/eco_check.tcl`, with `make eco_check_cases` on two
