@@ -141,3 +141,8 @@ power at the workload          88.7 mW         89.3 mW
 placed cells                   64,703          68,419
 cell area                      10,977 um2      11,148 um2
 =============================  ==============  ===============
+
+``signoff run signoff/wcp_eco.toml --release`` on the same database gives
+SIGNOFF PASS, 31 checks passed (rebuilt, frozen and record among them). The
+project's own clock-slew check fails on this database (``make
+eco_clock_slew``: 96 pins over 60 ps at SS and 47 at FF, worst 162.9 ps).

@@ -22,7 +22,8 @@ off as a whole, because one of the project's own checks fails on the
 closed block (the clock-tree pin slew at the slow and fast corners,
 signoff/pending) and on the ECO database, and
 `make signoff` has not run end to end from a clean checkout. `signoff run
---release` passes on the closed block (runs/fix_third_pass.rst) ECO_RELEASE.
+--release` passes on the closed block (29 passed, runs/fix_third_pass.rst) and
+on the ECO (31 passed, doc/eco.rst).
 Release 1.0 is not made while the own check fails.
 
 The RTL is frozen at `CAM_DEPTH` 32. Synthesis gives 51,591 cells of
