@@ -157,10 +157,13 @@ $(BUILD)/8_route.odb: $(BUILD)/route.stamp
 	$(call OPENROAD,route)
 
 # repair after routing, on parasitics extracted from the routed database
-# It runs as an ECO (flow/eco.mk) in its own folder: slew and capacitance, setup and hold, the
-# changed nets routed again. The block's closed routed database is $(FIX)/8_route.odb.
+# It runs as two ECOs (flow/eco.mk) in folders of their own. The first moves port registers to the
+# mean clock arrival and repairs the clock tree's slew, and is routed and extracted again, so that
+# the second repairs slew and capacitance, setup and hold with the new tree wires' delays. The
+# block's closed routed database is $(FIX)/8_route.odb.
+FIX_CLOCK := $(BUILD)/fix_clock
 FIX := $(BUILD)/fix
-.PHONY: fix
+.PHONY: fix fix_clock
 $(BUILD)/route_spef.stamp: $(BUILD)/8_route.odb FORCE
 	@flow/stamp.sh $@ $< flow/eco_spef.tcl flow/load.tcl flow/settings.tcl
 
@@ -172,11 +175,25 @@ $(FIX)/route.spef: $(BUILD)/route_spef.stamp
 
 # Every ECO variable is given, because a kit ECO's own settings would reach this make through
 # MAKEFLAGS (a kit ECO once repaired this stage with its banned cells).
-fix: $(FIX)/route.spef
-	$(MAKE) --no-print-directory $(FIX)/8_route.odb ECO=$(FIX) ECO_INPUT=$(BUILD)/8_route.odb \
-	  ECO_SPEF=$(FIX)/route.spef ECO_AFTER=$(FIX)/route.spef ECO_REPAIR="design setup hold" \
-	  ECO_MARKERS=$(BUILD)/reports/route_drc.rpt ECO_EDITS=flow/port_registers.tcl ECO_HOLD_MARGIN= ECO_BANNED= \
-	  ECO_LAYER_RC= ECO_EXT_RULES=
+fix_clock: $(FIX)/route.spef
+	$(MAKE) --no-print-directory $(FIX_CLOCK)/8_route.odb ECO=$(FIX_CLOCK) ECO_INPUT=$(BUILD)/8_route.odb \
+	  ECO_SPEF=$(FIX)/route.spef ECO_AFTER=$(FIX)/route.spef ECO_REPAIR= \
+	  ECO_MARKERS=$(BUILD)/reports/route_drc.rpt ECO_EDITS="flow/port_registers.tcl flow/clock_repair.tcl" \
+	  ECO_HOLD_MARGIN= ECO_BANNED= ECO_LAYER_RC= ECO_EXT_RULES=
+
+$(FIX_CLOCK)/clock_spef.stamp: fix_clock FORCE
+	@flow/stamp.sh $@ $(FIX_CLOCK)/8_route.odb flow/eco_spef.tcl flow/load.tcl flow/settings.tcl
+
+$(FIX_CLOCK)/clock.spef: $(FIX_CLOCK)/clock_spef.stamp
+	BUILD=$(FIX_CLOCK) ECO_INPUT=$(FIX_CLOCK)/8_route.odb ECO_SPEF_OUT=$@ \
+	  /usr/bin/time -f 'clock spef: %e s, %M kB peak' openroad -exit -no_init -threads $(NUM_CORES) flow/eco_spef.tcl \
+	  2>&1 | tee $(FIX_CLOCK)/logs/clock_spef.log
+
+fix: $(FIX_CLOCK)/clock.spef
+	$(MAKE) --no-print-directory $(FIX)/8_route.odb ECO=$(FIX) ECO_INPUT=$(FIX_CLOCK)/8_route.odb \
+	  ECO_SPEF=$(FIX_CLOCK)/clock.spef ECO_AFTER=$(FIX_CLOCK)/clock.spef ECO_REPAIR="design setup hold" \
+	  ECO_MARKERS=$(FIX_CLOCK)/reports/eco_drc.rpt ECO_EDITS=flow/clock_repair.tcl ECO_HOLD_MARGIN= \
+	  ECO_BANNED= ECO_LAYER_RC= ECO_EXT_RULES=
 
 # fill, final checks, extraction, database, DEF, SPEF and netlist
 $(BUILD)/final.stamp: fix $(BUILD)/cell_v1.tcl FORCE
@@ -276,15 +293,23 @@ check_final: $(BUILD)/9_final.odb
 	CHECK_PART=placed PLACED_DB=$(BUILD)/final/wcp_final.odb \
 	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
+# The block's steps and the kit ECO's steps run side by side, each group in order, because the
+# ECO's database is built from the block's final one and nothing else is shared.
+BLOCK_STEPS := signoff-command scan_shift slvt_share clock_slew check_final check_floorplan xcheck
+ECO_STEPS := raise_check eco_views eco_check eco_check_cases eco_clock_slew eco-signoff-command
 signoff: gds views
-	@passed=0; failed=0; \
-	for step in signoff-command scan_shift slvt_share clock_slew check_final check_floorplan xcheck \
-	            raise_check eco_views eco_check eco_check_cases eco_clock_slew eco-signoff-command; do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
-	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
-	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	@mkdir -p $(BUILD)/logs
+	@run_steps() { \
+	  group=$$1; shift; \
+	  for step in "$$@"; do \
+	    if $(MAKE) --no-print-directory $$step > $(BUILD)/logs/step_$$step.log 2>&1; then \
+	      echo "== $$step passed"; else echo "== $$step FAILED"; fi | tee -a $(BUILD)/logs/signoff_$$group.txt; \
+	  done; }; \
+	rm -f $(BUILD)/logs/signoff_block.txt $(BUILD)/logs/signoff_eco.txt; \
+	run_steps block $(BLOCK_STEPS) & run_steps eco $(ECO_STEPS) & wait; \
+	passed=$$(cat $(BUILD)/logs/signoff_block.txt $(BUILD)/logs/signoff_eco.txt | grep -c " passed$$" || true); \
+	failed=$$(( $(words $(BLOCK_STEPS) $(ECO_STEPS)) - passed )); \
+	echo "signoff: $$passed passed, $$failed failed (logs in $(BUILD)/logs/step_*.log)"; \
 	test $$failed -eq 0
 
 # ECO stages on the routed database, the kit update and its checks

@@ -16,7 +16,7 @@ ECO_MARKERS ?=
 ECO_AFTER ?= $(BUILD)/9_final.odb
 
 ECO_ENV := BUILD=$(ECO) ECO_INPUT=$(ECO_INPUT) ECO_SPEF=$(ECO_SPEF) ECO_REPAIR="$(ECO_REPAIR)" \
-           ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_EDITS=$(ECO_EDITS) ECO_BANNED=$(ECO_BANNED) \
+           ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_EDITS="$(ECO_EDITS)" ECO_BANNED=$(ECO_BANNED) \
            ECO_LAYER_RC=$(ECO_LAYER_RC) ECO_MARKERS=$(ECO_MARKERS)
 
 .PHONY: eco kit_eco
@@ -66,15 +66,17 @@ $(ECO)/final/wcp_eco.gds: $(ECO)/9_final.odb
 	mv $(ECO)/final/wcp_eco.tmp.gds $@
 
 # kit update, in two rounds
-# The banned cells are replaced and routed first. The repairs follow on that layout's parasitics,
-# extracted with the raised wire capacitance, because estimates from the global routes of a routed
-# database put the clock arrivals 100 ps early and stop repair_design (RSZ-0074).
+# The banned cells are replaced and routed first. The repairs, the clock tree's slew among them,
+# follow on that layout's parasitics, extracted with the raised wire capacitance, because estimates
+# from the global routes of a routed database put the clock arrivals 100 ps early and stop
+# repair_design (RSZ-0074).
 KIT := $(BUILD)/kit_update
 KIT_CELLS := $(BUILD)/kit_cells
 
 .PHONY: kit_cells
 kit_cells: $(KIT)/raised_rc.tcl
-	$(MAKE) --no-print-directory $(KIT_CELLS)/8_route.odb ECO=$(KIT_CELLS) ECO_BANNED=$(KIT)/banned_cells.txt ECO_REPAIR=
+	$(MAKE) --no-print-directory $(KIT_CELLS)/8_route.odb ECO=$(KIT_CELLS) ECO_BANNED=$(KIT)/banned_cells.txt ECO_REPAIR= \
+	  ECO_EDITS= ECO_MARKERS= ECO_HOLD_MARGIN=
 
 # A SPEF carries the date of its extraction, and the second round's stamp hashes it, so the SPEF is
 # extracted again only when its own inputs change.
@@ -89,6 +91,7 @@ $(KIT_CELLS)/raised.spef: $(KIT_CELLS)/raised_spef.stamp
 kit_eco: $(KIT_CELLS)/raised.spef
 	$(MAKE) --no-print-directory eco ECO=$(BUILD)/kit_eco ECO_INPUT=$(KIT_CELLS)/8_route.odb \
 	  ECO_SPEF=$(KIT_CELLS)/raised.spef ECO_BANNED=$(KIT)/banned_cells.txt ECO_REPAIR="design setup hold" \
+	  ECO_EDITS=flow/clock_repair.tcl \
 	  ECO_LAYER_RC=$(KIT)/raised_rc.tcl ECO_EXT_RULES=$(KIT)/rcx_patterns_raised.rules
 
 $(KIT)/raised_rc.tcl: $(KIT)/banned_cells.txt

@@ -174,8 +174,10 @@ foreach inst [$block getInsts] {
 puts "eco: $swapped banned cells resized, $split split into two cells"
 
 # own edits
-if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
-    source $::env(ECO_EDITS)
+if {[info exists ::env(ECO_EDITS)]} {
+    foreach edits $::env(ECO_EDITS) {
+        source $edits
+    }
 }
 
 # repair
