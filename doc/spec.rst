@@ -674,6 +674,29 @@ neighbours in a chain then share a leaf buffer, and a chain crosses between
 clock-gate branches only where a group ends, so that a scan input rarely
 needs a hold delay.
 
+Clock tree
+~~~~~~~~~~
+
+Each clock port drives a BUFx12 at its pin on the south edge, and a trunk of
+BUFx12 cells at most 60 um apart leads north to the middle of the tree's
+first loads. The tree below is built by OpenROAD's tree builder from a
+BUFx24 root and BUFx12 cells, with clock wires estimated on M5 and a slew
+target of 60 ps. The clock gates of the 13 macros are held off the tree
+while it is built. Each is then sized to ICGx5 and hung on the latest
+branch that still clocks its macro 40 ps ahead of the flip-flops, so that
+the macros' 50 ps of hold needs few buffers.
+
+The router takes some of the tree's upper wires two to three times their
+placed length, around the line buffer's macro columns, whose obstructions
+cover M1 to M4. The repair after routing therefore reads the tree's slew on
+extracted parasitics at SS. Each driver of a pin over 50 ps is sized up,
+and a net still over 50 ps gets a BUFx24 repeater halfway along each branch
+that reaches beyond 12 um. This runs twice, the second time on the
+parasitics of the first round's routing, and the repairs of setup and hold
+follow it. The 10 ps under the limit are kept for the kit update's raised
+capacitance. The own clock-slew check then reads every pin of both trees in
+both modes at SS and FF.
+
 Floorplan
 ---------
 

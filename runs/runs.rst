@@ -34,6 +34,8 @@ trial tree, clock tree    clock tree  +88.5     0     +10.0  n/a       n/a  n/a 
 trial tree, global route  global rt   -24.8     -0.1  -68.3  0         n/a  n/a     clock_tree_trial.rst
 fix_v1, repair and final  final       +7.7      0     +8.8   n/a       0    n/a     grid_v1.rst
 fix_v1, sign-off          final       +7.7      0     +8.8   0         0    19,308  fix_third_pass.rst
+fix_v2, clock repair      final       +20.9     0     +5.5   n/a       0    n/a     clock_slew_repair.rst
+fix_v2, sign-off          final       +20.9     0     +5.5   0         0    19,308  clock_slew_repair.rst
 ========================  ==========  ========  ====  =====  ========  ===  ======  ====================
 
 Hold figures are the fast corner's. The trial's detailed route stopped on
@@ -54,5 +56,6 @@ area is cell area (11,598 um2) and macro area. The trial tree's rows
 are from the same placement with the grid's new V1 bands; the run was
 stopped before detailed routing. The fix_v1 rows are the third pass after
 the repair after routing, first the flow's own extraction and then
-sign-off, which passed. The bench, mutants and
+sign-off, which passed. The fix_v2 rows are the same routed database
+with the clock repair in the repair after routing. The bench, mutants and
 coverage on the RTL are in bench_rtl.rst.
