@@ -66,10 +66,10 @@ $(ECO)/final/wcp_eco.gds: $(ECO)/9_final.odb
 	mv $(ECO)/final/wcp_eco.tmp.gds $@
 
 # kit update, in two rounds
-# The banned cells are replaced and routed first. The repairs, the clock tree's slew among them,
-# follow on that layout's parasitics, extracted with the raised wire capacitance, because estimates
-# from the global routes of a routed database put the clock arrivals 100 ps early and stop
-# repair_design (RSZ-0074).
+# The banned cells are replaced and routed first. The repairs follow on that layout's parasitics,
+# extracted with the raised wire capacitance, because estimates from the global routes of a routed
+# database put the clock arrivals 100 ps early and stop repair_design (RSZ-0074). The clock tree
+# is frozen: the block's clock repair leaves 10 ps of slew for the raise.
 KIT := $(BUILD)/kit_update
 KIT_CELLS := $(BUILD)/kit_cells
 
@@ -91,7 +91,7 @@ $(KIT_CELLS)/raised.spef: $(KIT_CELLS)/raised_spef.stamp
 kit_eco: $(KIT_CELLS)/raised.spef
 	$(MAKE) --no-print-directory eco ECO=$(BUILD)/kit_eco ECO_INPUT=$(KIT_CELLS)/8_route.odb \
 	  ECO_SPEF=$(KIT_CELLS)/raised.spef ECO_BANNED=$(KIT)/banned_cells.txt ECO_REPAIR="design setup hold" \
-	  ECO_EDITS=flow/clock_repair.tcl \
+	  ECO_EDITS= \
 	  ECO_LAYER_RC=$(KIT)/raised_rc.tcl ECO_EXT_RULES=$(KIT)/rcx_patterns_raised.rules
 
 $(KIT)/raised_rc.tcl: $(KIT)/banned_cells.txt
