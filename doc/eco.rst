@@ -55,6 +55,8 @@ followed by a detailed route in a session of its own (``flow/eco_route.tcl``):
    rules (``flow/eco_spef.tcl``), and slew, capacitance, setup and hold are
    repaired on those parasitics, with the raised layer RC for the estimates of
    the nets that the repair changes. The banned cells stay out of every repair.
+   The clock tree is left as it is: the block's clock repair keeps its pins
+   10 ps under the 60 ps limit, and the raise took the worst to 51.3 ps.
 
 The repair runs on extracted parasitics, not on global-route estimates,
 because estimates from the global routes of a routed database put the clock
@@ -82,67 +84,71 @@ outline, clock tree and the M8 and M9 layers to the closed database.
 Results
 -------
 
-The ECO ran on the third pass's closed database, the final database of run
-fix_v1, which the sign-off command passes (run kit_v1, 8 threads). The
-tables below give the flow's own extraction, with the raised rules after
+The ECO ran on the closed block of run clean_v1 (``make signoff`` on a clean
+checkout, 8 threads; runs/clean_v1.rst). Its steps were run a second time in
+the same build folder after the first ECO sign-off failed (the repair round
+then also ran the clock repair, which changed 31 cells of the frozen tree).
+The tables below give the flow's own extraction, with the raised rules after
 the update.
 
 ============================  ==================================================
-change                        kit_v1
+change                        clean_v1
 ============================  ==================================================
 banned instances replaced     3,602: OAI22x1 3,530, AOI211x1 39, AOI22x1 15 in
                               RVT, and 18 in LVT and SLVT, each by its AO or OA
                               cell and an INVx1
 cells added, round 1          7,204 (3,602 AO or OA cells and 3,602 INVx1)
-cells added, round 2          114 (42 HB4xp67 hold cells, 72 buffers)
-cells changed, round 2        280 (resized by repair)
-nets routed again             10,608 in round 1, 1,062 in round 2
+cells added, round 2          73 (5 HB4xp67 hold cells, 68 buffers)
+cells changed, round 2        21 (resized by repair)
+nets routed again             10,608 in round 1, 193 in round 2
 route sessions                2 in round 1, 2 in round 2 (one DRT-1231 each)
 ============================  ==================================================
 
-The ECO's sign-off (``signoff run signoff/wcp_eco.toml``, run kit_v1) gives
-SIGNOFF PASS, 30 checks passed, with its [frozen] table unchanged in ports,
+The ECO's sign-off (``signoff run signoff/wcp_eco.toml --record``, run
+clean_v1) gives SIGNOFF PASS, 30 checks passed, with its [frozen] table unchanged in ports,
 pins, pin order, outline, clock tree and M8 and M9, and counts against the
-closed database 7,318 cells added, 3,602 removed, 278 resized and 7 moved,
-and 11,693 nets routed again.
+closed database 7,277 cells added, 3,602 removed, 21 resized and 2
+moved, and 10,964 nets routed again.
 
 ==========================  ==============  =====================  ===============
 figure                      closed block    round 1, raised rules  after round 2
 ==========================  ==============  =====================  ===============
-setup WNS at SS             +7.7 ps         -20.5 ps (TNS -0.17)   +12.1 ps
-hold WNS at SS / FF         +13.5 / +8.8    +8.3 / +6.8 ps         +11.4 / +6.4 ps
-clk mean arrival at SS      421.0 ps        429.6 ps               429.7 ps
-clock pins over 60 ps, SS   62              71                     71
+setup WNS at SS             +17.3 ps        -2.0 ps (TNS -3.2 ps)  +47.0 ps
+hold WNS at SS / FF         +12.9 / +3.6    +10.5 / +4.6 ps        +10.6 / +10.2 ps
+clk mean arrival at SS      397.0 ps        403.4 ps               403.4 ps
+worst clock pin slew, SS    49.9 ps         51.3 ps                51.3 ps
 ==========================  ==============  =====================  ===============
 
 ``make kit_margin`` timed the closed database once with the raised rules
-and no repair. The update costs the CAM paths 7.0 ps (330.0 to 322.9 ps of
-slack) and the packer paths 14.5 ps (105.1 to 90.6 ps), so both keep more
+and no repair. The update costs the CAM paths 6.5 ps (358.4 to 351.9 ps of
+slack) and the packer paths 13.0 ps (104.1 to 91.0 ps), so both keep more
 slack than the update takes. The block's worst path, which is neither,
-loses 26.8 ps (+7.7 to -19.1 ps), and the repair round wins it back.
+loses 24.4 ps (+17.3 to -7.1 ps), and the repair round wins it back.
 
 The trial on the first pass's database (runs/kit_eco_first_pass.rst) had
 ended at -91.0 ps of setup, where three hold cells and their detours met on
-a requester input. On the closed database the repair round needed 42 hold
+a requester input. On the closed database the repair round needed 5 hold
 cells instead of 1,582; the closed block entered the update with positive
-hold at both corners, and the raise left it positive (+8.3 and +6.8 ps).
+hold at both corners, and the raise left it positive.
 
 Sign-off of the ECO database against the closed block (both SIGNOFF PASS):
 
 =============================  ==============  ===============
-figure                         fix_v1          kit_v1
+figure                         closed block    ECO
 =============================  ==============  ===============
-setup WNS at SS / TT           +7.7 / +220.2   +12.1 / +217.3
-hold WNS at SS / FF            +13.5 / +8.8    +11.4 / +6.4
-worst port register off mean   45.1 ps         49.5 ps
-clk mean arrival at SS         393.0 ps        401.2 ps
-static IR drop, worse rail     2.35%           2.40%
-power at the workload          88.7 mW         89.3 mW
-placed cells                   64,703          68,419
-cell area                      10,977 um2      11,148 um2
+setup WNS at SS / TT           +17.3 / +216.1  +47.0 / +216.5
+hold WNS at SS / FF            +12.9 / +3.6    +10.6 / +10.2
+worst port register off mean   39.9 ps         40.7 ps
+clk mean arrival at SS         370.3 ps        376.4 ps
+clock skew                     86.8 ps         88.5 ps
+static IR drop, worse rail     2.17%           2.21%
+power at the workload          89.2 mW         89.7 mW
+placed cells                   64,464          68,139
+cell area                      10,978 um2      11,144 um2
 =============================  ==============  ===============
 
 ``signoff run signoff/wcp_eco.toml --release`` on the same database gives
-SIGNOFF PASS, 31 checks passed (rebuilt, frozen and record among them). The
-project's own clock-slew check fails on this database (``make
-eco_clock_slew``: 96 pins over 60 ps at SS and 47 at FF, worst 162.9 ps).
+SIGNOFF PASS, 31 checks passed (rebuilt, frozen and record among them). The project's own checks pass on the ECO database: no banned
+instance and no macro moved (``make eco_check``, which fails on both bad
+inputs of ``make eco_check_cases``), and the clock-slew check (worst
+51.3 ps at SS and 49.2 ps at FF, 0 pins over 60 ps in either mode).

@@ -39,18 +39,19 @@ Clock insertion delay
 ---------------------
 
 Mean clock arrival at the block's registers, from each clock port, in the
-sign-off of the third pass after the repair after routing (run fix_v1):
+sign-off of the closed block (run clean_v1):
 
 =========  ========  ========  ========
 clock      SS        TT        FF
 =========  ========  ========  ========
-``clk``    393.0 ps  313.7 ps  271.5 ps
-``hclk``   80.6 ps   63.6 ps   54.6 ps
+``clk``    370.3 ps  292.2 ps  251.3 ps
+``hclk``   80.4 ps   63.3 ps   54.4 ps
 =========  ========  ========  ========
 
-Sign-off reports a clock skew of 139 ps in the same run. The top level
-balances its clock to the block's ``clk`` pin against these means, and the
-port budgets below are referred to them.
+Sign-off reports a clock skew of 86.8 ps in the same run, and the flow's
+final stage reads the ``clk`` register arrivals at SS from 353.5 to 447.2 ps.
+The top level balances its clock to the block's ``clk`` pin against these
+means, and the port budgets below are referred to them.
 
 Port timing
 -----------
@@ -111,10 +112,10 @@ VDD and VSS are the block's vertical M9 straps, which the LEF view gives as
 its supply pins. The top level's grid connects to each strap. The block's
 static drop budget of 3% per rail is measured from its M9 straps, so the
 drop of the top level's grid up to those straps comes on top and must be
-budgeted at the top. The block itself takes 2.35% (16.5 mV) on the worse
-rail with ideal supplies on its M9 straps (sign-off of the third pass after
-the repair after routing, run fix_v1), which leaves 0.65% of the 3% to the top level
-if the two must share it. The estimated workload power is about 102 mW, or 162 mA
+budgeted at the top. The block itself takes 2.17% (15.2 mV) on the worse
+rail with ideal supplies on its M9 straps (sign-off of the closed block, run
+clean_v1), which leaves 0.83% of the 3% to the top level if the two must
+share it. The estimated workload power is about 102 mW, or 162 mA
 at 0.63 V.
 
 Hand-off views
@@ -133,7 +134,9 @@ LEF          abstract with size, pins, M1 to M7 obstructions (M7 open at
 Liberty      timing model at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), one file
              a corner
 netlist      final Verilog netlist, with scan
-SPEF         parasitics extracted from the final layout, one file a corner
+SPEF         parasitics extracted from the final layout, one file for both
+             corners (the kit has one set of extraction rules; the ECO's is
+             extracted with the raised rules)
 SDC          constraints of the ``func`` and ``shift`` modes
 ===========  =================================================================
 
@@ -151,6 +154,6 @@ which also opens the clock gates. ASAP7 scan flip-flops have only an
 inverted output, so the data inverts at each stage of a chain, and patterns
 must be generated from the netlist. The reset synchronizers are not on the
 chains, and the resets are controlled from ``rst_n`` and ``hresetn``.
-Chains 0 to 14 hold 1,030 flip-flops each and chain 15 holds 62 (the third
-pass's placed database, in the floorplan and scan check), so a full load
-takes 1,030 shift cycles.
+Chains 0 to 14 hold 1,030 flip-flops each and chain 15 holds 62 (the final
+database of run clean_v1, in the floorplan and scan check and the scan shift
+simulation), so a full load takes 1,030 shift cycles.

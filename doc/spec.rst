@@ -955,14 +955,14 @@ placed instances (without fill and taps)           53,294 before the clock tree 
 core outline                                       165.186 x 214.650 um, 46.01% (place_cam32)
 setup WNS and TNS at placement, SS                 +113 ps, 0, ideal clocks (place_cam32)
 setup slack on the CAM and packer paths, placed    515 ps and 359 ps, ideal clocks (place_cam32)
-setup WNS at SS, routed and extracted              +24.0 ps (route_first_pass)
-hold WNS at FF, routed and extracted               -23.7 ps, 335 endpoints (route_first_pass)
-SLVT share of cells                                9.34% of 70,636 placed cells (route_first_pass)
+setup WNS at SS, routed and extracted              +17.3 ps (clean_v1)
+hold WNS at FF, routed and extracted               +3.6 ps (clean_v1)
+SLVT share of cells                                10.46% of 64,464 placed cells (clean_v1)
 ``flits_per_kcycle`` (workload run)                250 (bench_rtl)
 latency, link edge minus 6 (latency run)           10 cycles (bench_rtl)
 smallest credit count that keeps 250 flits         not yet measured
-power at the workload                              88.6 mW, 60.9 mW in the macros (route_first_pass)
-static IR drop, worst of VDD and VSS               VDD 3.86% at the east edge (route_first_pass)
+power at the workload                              89.2 mW, 60.8 mW in the macros (clean_v1)
+static IR drop, worst of VDD and VSS               VSS 2.17% (clean_v1)
 scan chain lengths                                 15 chains of 1,030 ``clk`` flops, 1 of 62 ``hclk``
                                                    flops (place_cam32)
 =================================================  ======================================================

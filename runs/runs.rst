@@ -36,6 +36,9 @@ fix_v1, repair and final  final       +7.7      0     +8.8   n/a       0    n/a 
 fix_v1, sign-off          final       +7.7      0     +8.8   0         0    19,308  fix_third_pass.rst
 fix_v2, clock repair      final       +20.9     0     +5.5   n/a       0    n/a     clock_slew_repair.rst
 fix_v2, sign-off          final       +20.9     0     +5.5   0         0    19,308  clock_slew_repair.rst
+clean_v1, global route    global rt   -1.2      -0.0  -7.1   0         n/a  n/a     clean_v1.rst
+clean_v1, sign-off        final       +17.3     0     +3.6   0         0    19,309  clean_v1.rst
+clean_v1, ECO sign-off    final       +47.0     0     +10.2  0         0    19,475  clean_v1.rst
 ========================  ==========  ========  ====  =====  ========  ===  ======  ====================
 
 Hold figures are the fast corner's. The trial's detailed route stopped on
@@ -57,5 +60,7 @@ are from the same placement with the grid's new V1 bands; the run was
 stopped before detailed routing. The fix_v1 rows are the third pass after
 the repair after routing, first the flow's own extraction and then
 sign-off, which passed. The fix_v2 rows are the same routed database
-with the clock repair in the repair after routing. The bench, mutants and
+with the clock repair in the repair after routing. The clean_v1 rows are
+``make signoff`` on a clean checkout; its ECO row has the raised rules. The
+bench, mutants and
 coverage on the RTL are in bench_rtl.rst.
