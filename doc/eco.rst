@@ -152,3 +152,14 @@ SIGNOFF PASS, 31 checks passed (rebuilt, frozen and record among them). The proj
 instance and no macro moved (``make eco_check``, which fails on both bad
 inputs of ``make eco_check_cases``), and the clock-slew check (worst
 51.3 ps at SS and 49.2 ps at FF, 0 pins over 60 ps in either mode).
+
+Run clean_v2, ``make signoff`` again on a clean checkout of the release
+commit, applied the same ECO to its own closed block: 3,602 banned instances
+replaced, 7,276 cells added and 19 resized, no banned instance and no macro
+moved, clock-pin slew 54.2 ps at SS and 51.0 ps at FF, setup +29.2 ps and
+hold +9.7 ps at SS and +10.1 ps at FF with the raised rules. Its sign-off
+passed every item but [[rebuilt]]: the views that it built differ from the
+committed ones, which are run clean_v1's, by more than 1% on 329 entries of
+the SS view and 87 of the FF view, because the detailed router gave a
+slightly different closed block in the two runs (runs/clean_v2.rst). That
+item stands in signoff/pending.

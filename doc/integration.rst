@@ -53,6 +53,12 @@ final stage reads the ``clk`` register arrivals at SS from 353.5 to 447.2 ps.
 The top level balances its clock to the block's ``clk`` pin against these
 means, and the port budgets below are referred to them.
 
+Inside the block the worst hold slack at FF is +3.6 ps on the closed block
+and +10.2 ps on the ECO database (sign-off, run clean_v1). Timing of the
+block's own paths at the top level with more derating or with the top's
+parasitics around the block has only that much hold margin, so the ECO
+database is the one to hand off.
+
 Port timing
 -----------
 
@@ -115,8 +121,9 @@ drop of the top level's grid up to those straps comes on top and must be
 budgeted at the top. The block itself takes 2.17% (15.2 mV) on the worse
 rail with ideal supplies on its M9 straps (sign-off of the closed block, run
 clean_v1), which leaves 0.83% of the 3% to the top level if the two must
-share it. The estimated workload power is about 102 mW, or 162 mA
-at 0.63 V.
+share it. The grid was sized for an estimated workload power of 102 mW, or
+162 mA at 0.63 V (the specification, Power grid); sign-off measured 89.2 mW
+at the workload, 60.8 mW of it in the macros (run clean_v1).
 
 Hand-off views
 --------------

@@ -26,6 +26,16 @@ check of `make signoff` passes on both. `signoff run --release` gives
 SIGNOFF PASS on both (29 passed on the block, 31 on the ECO, the
 recorded figures among them).
 
+A second `make signoff` on a clean checkout of the release commit ada3ff7
+(run clean_v2, runs/clean_v2.rst) reproduced the block: SIGNOFF PASS (28
+passed), `--release` SIGNOFF PASS (29), every own check passing, and every
+figure within 0.5 ps or 0.1% of the table below. Its kit ECO passed every
+own check and every sign-off item but [[rebuilt]]: the ECO views that it
+built differ from the committed ones by more than 1% on some arcs, because
+the detailed router does not repeat its result from run to run. That item
+stands in signoff/pending, so a clean `make signoff` ends with the ECO's
+sign-off open.
+
 The RTL is frozen at `CAM_DEPTH` 32. Synthesis gives 51,578 cells of
 7,981.2 um2 beside 8,331.1 um2 of macros. The die that the top level reserves
 is 168.966 x 219.656 um (1:1.3, 37,114 um2 within the locked 37,120 um2), and
@@ -70,7 +80,8 @@ the sign-off command passes every check (28 passed, run clean_v1): bench,
 gate-level simulation, equivalence, structure, crossings, placement, grid,
 macros, LVS as far as the kit allows, parasitics, setup and hold in both
 modes at SS, TT and FF, port budgets and port-register skew, clocks,
-electrical limits, power, routing, DRC and IR drop. signoff/pending is empty.
+electrical limits, power, routing, DRC and IR drop. signoff/pending holds
+one row, the ECO's [[rebuilt]] item on a clean rebuild (run clean_v2).
 
 The clock tree is the tree builder's, repaired after routing
 (runs/clock_slew_repair.rst). The router takes some of its upper wires two
@@ -91,7 +102,9 @@ result is routed and extracted again; then the tree is checked again and
 slew, setup and hold are repaired. Every ECO route session of run clean_v1
 stopped once with DRT-1231 on the same untouched scan input
 (`u_arbiter.l1_line[21]` SI) and routed in the next session, which costs
-about 7 minutes a route; the cause is not found.
+about 7 minutes a route. Run clean_v2 did the same, and a probe on a routed
+database stopped there after an unrelated net alone was routed again
+(runs/clean_v2.rst); the cause is not found.
 
 In run clean_v1 the first ECO sign-off failed on two items: [frozen]
 clock_tree, because the kit ECO's repair round also ran the clock repair
@@ -100,7 +113,7 @@ views of the earlier ECO database. The kit ECO now leaves the tree alone
 (its slew before repair was 51.3 ps at SS with the raised capacitance), its
 steps were run again in the same build folder from commit 3cb9299, and the
 views they built are committed. A whole `make signoff` from a clean checkout
-of the release commit has not run since.
+of the release commit then ran as run clean_v2 (see above).
 
 The kit update (doc/eco.rst) is derived by script and applied by
 `make kit_eco` in two rounds, banned cells first and then repair on the
@@ -113,8 +126,14 @@ the packer paths, both within their slack (`make kit_margin`). The abstract
 LEF and the SS and FF timing models of the ECO database are committed in
 views/eco and checked by the ECO's sign-off ([[rebuilt]]).
 
-Open: `make signoff` takes about 4 h 30 min on 8 threads, against an aim of
-about three hours. The block has 64,464 placed cells against about 48,000
+Open: a clean `make signoff` does not rebuild the committed ECO views within
+the 1% that [[rebuilt]] allows (run clean_v2: 329 entries of the SS view
+and 87 of the FF view), because the route stage's detailed route gave a
+slightly different result in the two clean runs from the same inputs
+(runs/clean_v2.rst); whether other jobs on the machine cause it is not
+known. The ECO's setup at SS moved most between the runs (+47.0 to
++29.2 ps). `make signoff` takes about 4 h 15 min to 4 h 30 min on 8
+threads, against an aim of about three hours. The block has 64,464 placed cells against about 48,000
 planned, of which 6,120 are hold cells that follow from the tree's spread.
 Hold at FF is +3.6 ps on the closed block. The tree itself is still the tree
 builder's, with its insertion delay and detours; the repair works on its
