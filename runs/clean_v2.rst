@@ -134,6 +134,27 @@ move the miss to the next clean run while the router is not repeatable.
 ``signoff run signoff/wcp_eco.toml --only lock,rebuilt`` in this run's build
 folder with the new pending row reads OPEN on rebuilt.
 
+Probe: detailed route in a session of its own
+---------------------------------------------
+
+After this run, three sessions each read a global-routed database and ran
+only ``detailed_route`` at 7 threads, two at the same time from this run's
+7_groute.odb and one, started about 25 minutes later beside them, from run
+clean_v1's. All three counted 11,681 violations at 60% of the first
+iteration, where the two route stages, each running the detailed route in
+the session of global route and repair, counted 11,671 and 11,677. The two
+sessions from one database gave the same counts through every iteration
+that both had finished when this record was written (eight); the third was
+stopped after its first iteration. The about 250 kB by which the two runs'
+7_groute.odb differ (instances, placement, net connections, guides in their
+order and preferred access points are the same) changed nothing here. So
+the router repeated itself when it started from a database, even beside
+other jobs, and did not when it ran in the session that had just built the
+guides. Routing the route stage's database in a session of its own is
+therefore the next attempt on the [[rebuilt]] miss. It is not in the flow
+yet: it changes the routed result, and needs a whole clean run, twice, to
+show.
+
 DRT-1231
 --------
 
@@ -151,8 +172,8 @@ Still open
 ----------
 
 - The ECO's [[rebuilt]] item fails on a clean rebuild (signoff/pending),
-  because the detailed router does not repeat its result. A route stage run
-  twice from one global-routed database, alone on the machine, would show
-  whether the other jobs cause it.
+  because the detailed route in the route stage's own session does not
+  repeat its result. Next attempt: detailed route in a session of its own
+  from 7_groute.odb (probe above), then two clean runs.
 - ``make signoff`` took 4 h 12 min.
 - Every ECO route session stops once with DRT-1231, about 7 minutes each.

@@ -130,8 +130,9 @@ Open: a clean `make signoff` does not rebuild the committed ECO views within
 the 1% that [[rebuilt]] allows (run clean_v2: 329 entries of the SS view
 and 87 of the FF view), because the route stage's detailed route gave a
 slightly different result in the two clean runs from the same inputs
-(runs/clean_v2.rst); whether other jobs on the machine cause it is not
-known. The ECO's setup at SS moved most between the runs (+47.0 to
+(runs/clean_v2.rst). In a probe, detailed route sessions that started from
+a written global-routed database repeated each other, even beside other
+jobs; a flow that routes in such a session has not run yet. The ECO's setup at SS moved most between the runs (+47.0 to
 +29.2 ps). `make signoff` takes about 4 h 15 min to 4 h 30 min on 8
 threads, against an aim of about three hours. The block has 64,464 placed cells against about 48,000
 planned, of which 6,120 are hold cells that follow from the tree's spread.
