@@ -144,13 +144,17 @@ clean_v1's. All three counted 11,681 violations at 60% of the first
 iteration, where the two route stages, each running the detailed route in
 the session of global route and repair, counted 11,671 and 11,677. The two
 sessions from one database gave the same counts through every iteration
-that both had finished when this record was written (eight); the third was
-stopped after its first iteration. The about 250 kB by which the two runs'
+that both finished (eight). In the ninth the kernel's out-of-memory killer
+ended the second (21.0 GB, with the first at 21.8 GB beside it); the first
+ended with 0 violations after 24 iterations. The third was stopped after
+its first iteration. The about 250 kB by which the two runs'
 7_groute.odb differ (instances, placement, net connections, guides in their
-order and preferred access points are the same) changed nothing here. So
-the router repeated itself when it started from a database, even beside
-other jobs, and did not when it ran in the session that had just built the
-guides. Routing the route stage's database in a session of its own is
+order and preferred access points are the same) did not change the first
+iteration's count. So, as far as seen, the router repeated itself when it
+started from a written database, even beside other jobs, and did not when
+it ran in the session that had just built the guides. Not seen: a whole
+repeated route (the second session was ended), and the probes ran at 7
+threads where the route stage runs at 8. Routing the route stage's database in a session of its own is
 therefore the next attempt on the [[rebuilt]] miss. It is not in the flow
 yet: it changes the routed result, and needs a whole clean run, twice, to
 show.
