@@ -148,13 +148,21 @@ $(BUILD)/cts.stamp: $(BUILD)/5_place.odb FORCE
 $(BUILD)/6_cts.odb: $(BUILD)/cts.stamp
 	$(call OPENROAD,cts)
 
-# global route with repair (7_groute.odb), then detailed route
+# global route with repair (7_groute.odb)
 $(BUILD)/route.stamp: $(BUILD)/6_cts.odb FORCE
 	@flow/stamp.sh $@ $< flow/route.tcl flow/summary.tcl flow/settings.tcl flow/load.tcl constraints/func.sdc \
 	  "DONT_USE=$(DONT_USE)"
 
-$(BUILD)/8_route.odb: $(BUILD)/route.stamp
+$(BUILD)/7_groute.odb: $(BUILD)/route.stamp
 	$(call OPENROAD,route)
+
+# detailed route in a session of its own, reading the written 7_groute.odb, so that two runs from
+# the same inputs give the same routed database (flow/route.tcl says why)
+$(BUILD)/droute.stamp: $(BUILD)/7_groute.odb FORCE
+	@flow/stamp.sh $@ $< flow/droute.tcl flow/settings.tcl flow/load.tcl
+
+$(BUILD)/8_route.odb: $(BUILD)/droute.stamp
+	$(call OPENROAD,droute)
 
 # repair after routing, on parasitics extracted from the routed database
 # It runs as two ECOs (flow/eco.mk) in folders of their own. The first moves port registers to the

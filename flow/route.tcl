@@ -49,14 +49,9 @@ check_placement -verbose
 estimate_parasitics -global_routing
 
 report_stage groute
-write_db $build/7_groute.odb
-
-# detailed route
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-puts "detailed route violations: [drt::detailed_route_num_drvs]"
-check_antennas -report_file $reports/route_antennas.rpt
-if {![design_is_routed]} {
-    error "nets are left unrouted"
-}
-
-write_db $build/8_route.odb
+# The detailed route runs in a session of its own (flow/droute.tcl) that reads this database. Run in
+# this session, after global route and repair, it gave different results from one clean run to the
+# next from the same inputs (runs clean_v1 and clean_v2), while sessions that read a written
+# global-routed database matched (probe in the record of run clean_v2).
+write_db $build/7_groute.tmp.odb
+file rename -force $build/7_groute.tmp.odb $build/7_groute.odb
