@@ -165,13 +165,18 @@ $(BUILD)/8_route.odb: $(BUILD)/droute.stamp
 	$(call OPENROAD,droute)
 
 # repair after routing, on parasitics extracted from the routed database
-# It runs as two ECOs (flow/eco.mk) in folders of their own. The first moves port registers to the
-# mean clock arrival and repairs the clock tree's slew, and is routed and extracted again, so that
-# the second repairs slew and capacitance, setup and hold with the new tree wires' delays. The
-# block's closed routed database is $(FIX)/8_route.odb.
+# It runs as three ECOs (flow/eco.mk) in folders of their own. The first moves port registers to
+# the mean clock arrival and repairs the clock tree's slew, and is routed and extracted again, so
+# that the second repairs slew and capacitance, setup and hold with the new tree wires' delays. The
+# second also repairs the tree's slew once more, and its hold repair sees the wires of those new
+# repeaters only as estimates; in run clean_v3 the routed result then missed hold at FF by 4.5 ps on
+# a macro whose clock runs through one of them. The third repairs hold alone on the extracted
+# parasitics of the second's routed result. The block's closed routed database is
+# $(FIX_HOLD)/8_route.odb.
 FIX_CLOCK := $(BUILD)/fix_clock
 FIX := $(BUILD)/fix
-.PHONY: fix fix_clock
+FIX_HOLD := $(BUILD)/fix_hold
+.PHONY: fix fix_clock fix_hold
 $(BUILD)/route_spef.stamp: $(BUILD)/8_route.odb FORCE
 	@flow/stamp.sh $@ $< flow/eco_spef.tcl flow/load.tcl flow/settings.tcl
 
@@ -203,13 +208,27 @@ fix: $(FIX_CLOCK)/clock.spef
 	  ECO_MARKERS=$(FIX_CLOCK)/reports/eco_drc.rpt ECO_EDITS=flow/clock_repair.tcl ECO_HOLD_MARGIN= \
 	  ECO_BANNED= ECO_LAYER_RC= ECO_EXT_RULES=
 
+$(FIX)/fix_spef.stamp: fix FORCE
+	@flow/stamp.sh $@ $(FIX)/8_route.odb flow/eco_spef.tcl flow/load.tcl flow/settings.tcl
+
+$(FIX)/fix.spef: $(FIX)/fix_spef.stamp
+	BUILD=$(FIX) ECO_INPUT=$(FIX)/8_route.odb ECO_SPEF_OUT=$@ \
+	  /usr/bin/time -f 'fix spef: %e s, %M kB peak' openroad -exit -no_init -threads $(NUM_CORES) flow/eco_spef.tcl \
+	  2>&1 | tee $(FIX)/logs/fix_spef.log
+
+fix_hold: $(FIX)/fix.spef
+	$(MAKE) --no-print-directory $(FIX_HOLD)/8_route.odb ECO=$(FIX_HOLD) ECO_INPUT=$(FIX)/8_route.odb \
+	  ECO_SPEF=$(FIX)/fix.spef ECO_AFTER=$(FIX)/fix.spef ECO_REPAIR=hold \
+	  ECO_MARKERS=$(FIX)/reports/eco_drc.rpt ECO_EDITS= ECO_HOLD_MARGIN= \
+	  ECO_BANNED= ECO_LAYER_RC= ECO_EXT_RULES=
+
 # fill, final checks, extraction, database, DEF, SPEF and netlist
-$(BUILD)/final.stamp: fix $(BUILD)/cell_v1.tcl FORCE
-	@flow/stamp.sh $@ $(FIX)/8_route.odb $(BUILD)/cell_v1.tcl flow/final.tcl flow/grid_v1.tcl flow/summary.tcl \
+$(BUILD)/final.stamp: fix_hold $(BUILD)/cell_v1.tcl FORCE
+	@flow/stamp.sh $@ $(FIX_HOLD)/8_route.odb $(BUILD)/cell_v1.tcl flow/final.tcl flow/grid_v1.tcl flow/summary.tcl \
 	  flow/settings.tcl flow/load.tcl constraints/func.sdc
 
 $(BUILD)/9_final.odb: $(BUILD)/final.stamp
-	FINAL_INPUT=$(FIX)/8_route.odb CELL_V1=$(BUILD)/cell_v1.tcl $(call OPENROAD,final)
+	FINAL_INPUT=$(FIX_HOLD)/8_route.odb CELL_V1=$(BUILD)/cell_v1.tcl $(call OPENROAD,final)
 
 # the V1 cuts of every cell, from the kit's cell layouts, for the final stage's stack trim
 # (generated into the build folder at each run, never committed)

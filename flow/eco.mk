@@ -1,7 +1,7 @@
 # ECO on the routed database: edits, repairs and banned cells from the environment, new and
 # changed nets routed again, then the final stage's fill, checks, extraction and views
 ECO ?= $(BUILD)/eco
-ECO_INPUT ?= $(BUILD)/fix/8_route.odb
+ECO_INPUT ?= $(BUILD)/fix_hold/8_route.odb
 ECO_SPEF ?= $(BUILD)/final/wcp_final.spef
 ECO_REPAIR ?= design hold
 ECO_HOLD_MARGIN ?=
