@@ -84,6 +84,51 @@ outline, clock tree and the M8 and M9 layers to the closed database.
 Results
 -------
 
+Run hold_v1 (runs/clean_v3.rst) is the current one: the ECO ran in
+``make signoff`` of commit f2ce5a7 on its closed block, with the flow's own
+extraction and the raised rules after the update:
+
+============================  ==================================================
+change                        hold_v1
+============================  ==================================================
+banned instances replaced     3,602: OAI22x1 3,530, AOI211x1 39, AOI22x1 15 in
+                              RVT, and 18 in LVT and SLVT, each by its AO or OA
+                              cell and an INVx1
+cells added, round 1          7,204 (3,602 AO or OA cells and 3,602 INVx1)
+cells added, round 2          72 (3 HB4xp67 hold cells, 69 buffers)
+cells changed, round 2        29 (resized by repair)
+nets routed again             10,608 in round 1, 202 in round 2
+route sessions                2 in round 1, 2 in round 2 (one DRT-1231 each)
+============================  ==================================================
+
+==========================  ==============  =====================  ===============
+figure                      closed block    round 1, raised rules  after round 2
+==========================  ==============  =====================  ===============
+setup WNS at SS             +16.4 ps        -2.9 ps (TNS -2.9 ps)  +57.2 ps
+hold WNS at SS / FF         +15.6 / +10.0   +10.9 / +10.3 ps       +10.5 / +10.4 ps
+clk mean arrival at SS      418.9 ps        425.1 ps               425.3 ps
+worst clock pin slew, SS    49.9 ps         53.0 ps                53.0 ps
+==========================  ==============  =====================  ===============
+
+The ECO's sign-off in the same run (``signoff run signoff/wcp_eco.toml
+--record``) gives SIGNOFF PASS, 30 checks passed, [[rebuilt]] among them with
+this run's views, which are the committed ones, and its [frozen] table
+unchanged in ports, pins, pin order, outline, clock tree and M8 and M9. It
+counts against the closed block 7,276 cells added, 3,602 removed, 29 resized
+and 4 moved, and 10,989 nets routed again; setup +57.2 / +214.4 / +295.1 ps
+at SS / TT / FF, hold +10.5 / +18.9 / +10.4 ps, port registers within 40.0
+ps of their mean, clock skew 88.1 ps, IR drop 2.21% on the worse rail,
+89.7 mW at the workload, 68,193 placed cells and 11,150 um2 of cells.
+
+The own checks pass on its ECO database: no banned instance and no macro
+moved (``make eco_check``, with both bad inputs of ``make eco_check_cases``
+failing), the clock-slew check (worst 53.0 ps at SS and 50.2 ps at FF in both
+modes, 0 pins over 60 ps), and the raise check (all 65,453 signal nets 139.0
+pF stock and 150.0 pF raised, ratio 1.0795).
+
+Release 1.0
+~~~~~~~~~~~
+
 The ECO ran on the closed block of run clean_v1 (``make signoff`` on a clean
 checkout, 8 threads; runs/clean_v1.rst). Its steps were run a second time in
 the same build folder after the first ECO sign-off failed (the repair round
@@ -161,5 +206,8 @@ hold +9.7 ps at SS and +10.1 ps at FF with the raised rules. Its sign-off
 passed every item but [[rebuilt]]: the views that it built differ from the
 committed ones, which are run clean_v1's, by more than 1% on 329 entries of
 the SS view and 87 of the FF view, because the detailed router gave a
-slightly different closed block in the two runs (runs/clean_v2.rst). That
-item stands in signoff/pending.
+slightly different closed block in the two runs (runs/clean_v2.rst). The
+detailed route now runs in a session of its own, and two clean runs of that
+flow (clean_v3 and clean_v4, runs/clean_v3.rst) built the same ECO views
+byte for byte; the committed views are now run hold_v1's, and a whole clean
+``make signoff`` of the current commit that rebuilds them has not run yet.

@@ -39,22 +39,26 @@ Clock insertion delay
 ---------------------
 
 Mean clock arrival at the block's registers, from each clock port, in the
-sign-off of the closed block (run clean_v1):
+sign-off of the closed block (run hold_v1):
 
 =========  ========  ========  ========
 clock      SS        TT        FF
 =========  ========  ========  ========
-``clk``    370.3 ps  292.2 ps  251.3 ps
+``clk``    390.9 ps  308.8 ps  265.9 ps
 ``hclk``   80.4 ps   63.3 ps   54.4 ps
 =========  ========  ========  ========
 
-Sign-off reports a clock skew of 86.8 ps in the same run, and the flow's
-final stage reads the ``clk`` register arrivals at SS from 353.5 to 447.2 ps.
+Sign-off reports a clock skew of 86.9 ps in the same run, and the flow's
+final stage reads the ``clk`` register arrivals at SS from 375.9 to 469.7 ps.
+Release 1.0 (run clean_v1) had 370.3, 292.2 and 251.3 ps for ``clk``; the
+closed block of run hold_v1 routes its clock differently after the repair
+rounds, and the whole tree arrives about 20 ps later.
 The top level balances its clock to the block's ``clk`` pin against these
 means, and the port budgets below are referred to them.
 
-Inside the block the worst hold slack at FF is +3.6 ps on the closed block
-and +10.2 ps on the ECO database (sign-off, run clean_v1). Timing of the
+Inside the block the worst hold slack at FF is +10.0 ps on the closed block
+and +10.4 ps on the ECO database (sign-off, run hold_v1; release 1.0 had +3.6
+and +10.2 ps). Timing of the
 block's own paths at the top level with more derating or with the top's
 parasitics around the block has only that much hold margin, so the ECO
 database is the one to hand off.
@@ -119,8 +123,8 @@ its supply pins. The top level's grid connects to each strap. The block's
 static drop budget of 3% per rail is measured from its M9 straps, so the
 drop of the top level's grid up to those straps comes on top and must be
 budgeted at the top. The block itself takes 2.17% (15.2 mV) on the worse
-rail with ideal supplies on its M9 straps (sign-off of the closed block, run
-clean_v1), which leaves 0.83% of the 3% to the top level if the two must
+rail with ideal supplies on its M9 straps (sign-off of the closed block, runs
+clean_v1 and hold_v1), which leaves 0.83% of the 3% to the top level if the two must
 share it. The grid was sized for an estimated workload power of 102 mW, or
 162 mA at 0.63 V (the specification, Power grid); sign-off measured 89.2 mW
 at the workload, 60.8 mW of it in the macros (run clean_v1).
@@ -162,5 +166,5 @@ inverted output, so the data inverts at each stage of a chain, and patterns
 must be generated from the netlist. The reset synchronizers are not on the
 chains, and the resets are controlled from ``rst_n`` and ``hresetn``.
 Chains 0 to 14 hold 1,030 flip-flops each and chain 15 holds 62 (the final
-database of run clean_v1, in the floorplan and scan check and the scan shift
-simulation), so a full load takes 1,030 shift cycles.
+databases of runs clean_v1 and hold_v1, in the floorplan and scan check and
+the scan shift simulation), so a full load takes 1,030 shift cycles.

@@ -41,6 +41,9 @@ clean_v1, sign-off        final       +17.3     0      +3.6   0         0    19,
 clean_v1, ECO sign-off    final       +47.0     0      +10.2  0         0    19,475  clean_v1.rst
 clean_v2, sign-off        final       +16.9     0      +3.6   0         0    19,307  clean_v2.rst
 clean_v2, ECO sign-off    final       +29.2     0      +10.1  0         0    19,473  clean_v2.rst
+clean_v3, sign-off        final       +16.4     0      -4.5   0         0    19,309  clean_v3.rst
+hold_v1, sign-off         final       +16.4     0      +10.0  0         0    19,315  clean_v3.rst
+hold_v1, ECO sign-off     final       +57.2     0      +10.4  0         0    19,481  clean_v3.rst
 ========================  ==========  ========  =====  =====  ========  ===  ======  ====================
 
 Hold figures are the fast corner's. The trial's detailed route stopped on
@@ -65,6 +68,10 @@ sign-off, which passed. The fix_v2 rows are the same routed database
 with the clock repair in the repair after routing. The clean_v1 rows are
 ``make signoff`` on a clean checkout; its ECO row has the raised rules.
 The clean_v2 rows are ``make signoff`` again on a clean checkout of the
-release commit; its ECO sign-off failed only [[rebuilt]]. The
+release commit; its ECO sign-off failed only [[rebuilt]]. The clean_v3
+row is ``make signoff`` on a clean checkout with the detailed route in a
+session of its own; run clean_v4 repeated it byte for byte. The hold_v1
+rows add the third repair round in a copy of run clean_v3's build folder.
+The
 bench, mutants and
 coverage on the RTL are in bench_rtl.rst.
