@@ -223,5 +223,11 @@ cells added / removed / resized    7,277 / 3,602 / 21    7,276 / 3,602 / 29
 cells moved, nets routed again     2, 10,964             4, 10,989
 =================================  ====================  ====================
 
-Not run on this commit: ``signoff run --release`` on either configuration,
-and a whole ``make signoff`` from a clean checkout.
+After commit a7cc27b, which holds these views and the empty pending list,
+``signoff run signoff/wcp.toml --release`` and ``signoff run
+signoff/wcp_eco.toml --release`` ran side by side in the run's checkout,
+brought to that commit, on the same build folder: SIGNOFF PASS, 29 passed
+on the block, and SIGNOFF PASS, 31 passed on the ECO (rebuilt, frozen and
+record among them).
+
+Not run on this commit: a whole ``make signoff`` from a clean checkout.

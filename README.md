@@ -36,11 +36,15 @@ signoff` of commit f2ce5a7 in a copy of run clean_v3's build folder, which
 took the stages up to the second repair round from that clean run by their
 content stamps and ran the rest. Its block gives SIGNOFF PASS (28 passed)
 with every own check passing. Its kit-update ECO gives SIGNOFF PASS (30
-passed, [[rebuilt]] among them, with this run's ECO views, now committed)
-in the same `make signoff`, whose 13 steps all passed. A whole `make signoff` of the
-current commit from a clean checkout has not run yet; that, and
-`signoff run --release` on both configurations, come before the next
-release.
+passed, [[rebuilt]] among them) in the same `make signoff`, whose 13 steps
+all passed. Its ECO views are the committed ones: they were copied into the
+run's checkout, and the [[rebuilt]] row taken out of signoff/pending, after
+they were built and before the ECO's sign-off began, so [[rebuilt]] there
+compared a run's views with themselves (runs/clean_v3.rst). `signoff run --release` on the same
+databases, with the commit that holds those views, gives SIGNOFF PASS on
+both (29 passed on the block, 31 on the ECO). A whole `make signoff` of the
+current commit from a clean checkout has not run yet; it comes before the
+next release.
 
 The RTL is frozen at `CAM_DEPTH` 32. Synthesis gives 51,578 cells of
 7,981.2 um2 beside 8,331.1 um2 of macros. The die that the top level reserves
@@ -138,8 +142,7 @@ Open: a whole `make signoff` of the current commit from a clean checkout,
 which would show that it rebuilds the committed ECO views ([[rebuilt]]) and
 the figures above; runs clean_v3 and clean_v4 showed the flow up to the
 second repair round, and the kit ECO after it, repeating byte for byte, but
-not with the third round. `signoff run --release` on both configurations
-of the current commit. `make signoff` takes about 4 hours on 8 threads
+not with the third round. `make signoff` takes about 4 hours on 8 threads
 (estimate from the stage times of runs clean_v3 and hold_v1), against an
 aim of about three; the DRT-1231 stops take about 45 minutes of it. The
 block has 64,519 placed cells against about 48,000 planned, of which 6,159
