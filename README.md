@@ -146,9 +146,16 @@ not with the third round. `make signoff` takes about 4 hours on 8 threads
 (estimate from the stage times of runs clean_v3 and hold_v1), against an
 aim of about three; the DRT-1231 stops take about 45 minutes of it. The
 block has 64,519 placed cells against about 48,000 planned, of which 6,159
-are hold cells (HB1 to HB4) that follow from the tree's spread. The tree
-itself is still the tree builder's, with its insertion delay and detours;
-the repair works on its result.
+are hold cells, all HB4xp67. A probe of run hold_v1 (runs/hold_cells.rst)
+puts 3,593 of them on input-port paths: the constraints launch an input at
+the mean clock arrival with a minimum delay of 0, and its registers are
+clocked at the mean, so the 8 ps hold uncertainty and the flow's 10 ps
+margin call for one or two cells. Another 2,175 sit behind flops, 218
+behind macros and 173 behind other logic. Ways to lower the count
+(port registers clocked ahead of the mean, a smaller margin at the ports,
+smaller hold cells) have not been tried. The tree itself is still the tree
+builder's, with its insertion delay and detours; the repair works on its
+result.
 
 ## Tools
 
