@@ -44,6 +44,8 @@ clean_v2, ECO sign-off    final       +29.2     0      +10.1  0         0    19,
 clean_v3, sign-off        final       +16.4     0      -4.5   0         0    19,309  clean_v3.rst
 hold_v1, sign-off         final       +16.4     0      +10.0  0         0    19,315  clean_v3.rst
 hold_v1, ECO sign-off     final       +57.2     0      +10.4  0         0    19,481  clean_v3.rst
+clean_v5, sign-off        final       +16.4     0      +10.0  0         0    19,315  clean_v5.rst
+clean_v5, ECO sign-off    final       +57.2     0      +10.4  0         0    19,481  clean_v5.rst
 ========================  ==========  ========  =====  =====  ========  ===  ======  ====================
 
 Hold figures are the fast corner's. The trial's detailed route stopped on
@@ -71,7 +73,9 @@ The clean_v2 rows are ``make signoff`` again on a clean checkout of the
 release commit; its ECO sign-off failed only [[rebuilt]]. The clean_v3
 row is ``make signoff`` on a clean checkout with the detailed route in a
 session of its own; run clean_v4 repeated it byte for byte. The hold_v1
-rows add the third repair round in a copy of run clean_v3's build folder.
+rows add the third repair round in a copy of run clean_v3's build folder. The clean_v5
+rows are ``make signoff`` of commit 771c29b on a clean checkout; they
+rebuilt run hold_v1's databases and the committed ECO views byte for byte.
 The
 bench, mutants and
 coverage on the RTL are in bench_rtl.rst.

@@ -11,40 +11,37 @@ AHB-Lite on the fabric clock. The block is one flat level, `wcp`, on ASAP7 at
 
 ![ECO layout](runs/eco.png)
 
-The picture is the kit-update ECO's final layout from run hold_v1, drawn by
-scripts/layout_picture.py; runs/final.png is the closed block's.
+The picture is the kit-update ECO's final layout from run clean_v5, drawn
+by scripts/layout_picture.py; runs/final.png is the closed block's.
+
+Release 1.1 takes its figures from run clean_v5 (runs/clean_v5.rst). That
+run was a whole `make signoff` of commit 771c29b on a fresh clone with an
+empty build folder, and all 13 of its steps passed in 3 h 54 min. The block
+gives SIGNOFF PASS (28 passed), and its kit-update ECO gives SIGNOFF PASS
+(30 passed). In the ECO's sign-off, [[rebuilt]] compared the views that
+the run rebuilt with those committed in views/eco, and they were equal.
+`signoff run --release` on both, on the run's databases, gives SIGNOFF PASS
+(29 passed on the block, 31 on the ECO). Release 1.1 is the commit that
+records this run, tagged v1.1. After commit 771c29b it changes no flow
+file, only records and notes.
+
+The run rebuilt the databases, views and sign-off logs of run hold_v1
+byte for byte, apart from dates in the SPEF and GDS headers
+(runs/clean_v5.rst). Run hold_v1 had built the committed ECO views in a
+copy of run clean_v3's build folder, with the third repair round
+(commit f2ce5a7) added (runs/clean_v3.rst). So the figures below are the
+same in both runs.
 
 Release 1.0 is commit ada3ff7 (tag v1.0), with figures from run clean_v1
-(runs/clean_v1.rst): SIGNOFF PASS on the block and on its kit-update ECO,
-and `--release` SIGNOFF PASS on both. A second `make signoff` on a clean
-checkout of that commit (run clean_v2, runs/clean_v2.rst) reproduced the
-block but not the committed ECO views, because the detailed router, run in
-the session of global route and repair, gave a slightly different result
-in each run.
-
-Since the release, the detailed route runs in a session of its own that
-reads the written global-routed database (commit 1d1871c). Two clean runs
-of that commit (clean_v3 and clean_v4, runs/clean_v3.rst) built the same
-routed, repaired and final databases and the same ECO views, byte for byte.
-Their routed result missed hold at FF by 4.5 ps on a macro's read pins,
-whose clock runs through a repeater that the second repair round adds after
-routing; a third repair round now repairs hold on the extracted parasitics
-of the second's routed result (commit f2ce5a7).
-
-The figures below come from run hold_v1 (runs/clean_v3.rst): `make
-signoff` of commit f2ce5a7 in a copy of run clean_v3's build folder, which
-took the stages up to the second repair round from that clean run by their
-content stamps and ran the rest. Its block gives SIGNOFF PASS (28 passed)
-with every own check passing. Its kit-update ECO gives SIGNOFF PASS (30
-passed, [[rebuilt]] among them) in the same `make signoff`, whose 13 steps
-all passed. Its ECO views are the committed ones: they were copied into the
-run's checkout, and the [[rebuilt]] row taken out of signoff/pending, after
-they were built and before the ECO's sign-off began, so [[rebuilt]] there
-compared a run's views with themselves (runs/clean_v3.rst). `signoff run --release` on the same
-databases, with the commit that holds those views, gives SIGNOFF PASS on
-both (29 passed on the block, 31 on the ECO). A whole `make signoff` of the
-current commit from a clean checkout has not run yet; it comes before the
-next release.
+(runs/clean_v1.rst). A second clean run of that commit (clean_v2)
+reproduced the block but not the ECO views, because the detailed router
+then ran in the session of global route and repair. Since commit 1d1871c
+it runs in a session of its own, and clean runs repeat byte for byte
+(runs clean_v3 and clean_v4). The routed result of those runs missed hold
+at FF by 4.5 ps on a macro's read pins. The macro's clock runs through a
+repeater that the second repair round adds after routing. A third repair
+round now repairs hold on the extracted parasitics of the second round's
+routed result (commit f2ce5a7).
 
 The RTL is frozen at `CAM_DEPTH` 32. Synthesis gives 51,578 cells of
 7,981.2 um2 beside 8,331.1 um2 of macros. The die that the top level reserves
@@ -55,7 +52,8 @@ review finding or a failing test.
 
 ## Targets and results
 
-Figures come from run hold_v1: `signoff run signoff/wcp.toml --record` on
+Figures come from run clean_v5, and are the same as run hold_v1's:
+`signoff run signoff/wcp.toml --record` on
 the block and `signoff run signoff/wcp_eco.toml --record` on the ECO
 (runs/signoff.csv), and the project's own checks where marked. Figures that
 touch the SRAM macros are estimates, because the macros have only a typical
@@ -63,22 +61,22 @@ timing view.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz, setup uncertainty 40 ps | met: setup +16.4 ps at SS, +214.2 ps at TT, +298.0 ps at FF, extracted, 5% OCV | hold_v1 |
-| fabric clock | 200 MHz, uncertainty 150 ps | met: every hclk path is inside the slack above; mean hclk arrival 80.4 ps at SS | hold_v1 |
-| hold (SS and FF) | 8 ps uncertainty | met: +15.6 ps at SS, +18.9 ps at TT, +10.0 ps at FF | hold_v1 |
-| scan shift mode | 100 MHz, full scan | setup +1.04 ns at SS, hold as in the functional mode; 16 chains (15 x 1,030 and 62 flops) shift 0 wrong bits in simulation (own check) | hold_v1 |
-| port budgets | 560, 440/500 ps and 2.0 ns | met: constrained from the mean clock arrival; every one of the 5,695 port registers within 62.5 ps of it (worst 39.4 ps) | hold_v1 |
-| outline | 1:1.3, 46% utilization, die at most 37,120 um2 | die 168.966 x 219.656 um (1:1.300, 37,114 um2), core 164.646 x 215.190 um at 46.04% | hold_v1 |
-| signal layers | M1 to M7, a third of M7 reserved | M2 to M7 used; 3.2 um of every 9.6 um of M7 reserved | hold_v1 |
-| SLVT share | at most 35% of cells | 10.45% (6,744 of 64,519 cells, own check) | hold_v1 |
-| static IR drop | at most 3% a rail | met: 2.17% (15.2 mV) on VSS, 1.77% on VDD | hold_v1 |
-| DRC and routing | no marker beyond a stock block's | met: no router marker, no deck marker outside the stock classes | hold_v1 |
-| clock-pin slew | 60 ps | met: 49.9 ps at SS and 47.8 ps at FF in both modes, 0 pins over (own check); 44.2 ps at TT (sign-off) | hold_v1 |
+| core clock | 800 MHz, setup uncertainty 40 ps | met: setup +16.4 ps at SS, +214.2 ps at TT, +298.0 ps at FF, extracted, 5% OCV | clean_v5 |
+| fabric clock | 200 MHz, uncertainty 150 ps | met: every hclk path is inside the slack above; mean hclk arrival 80.4 ps at SS | clean_v5 |
+| hold (SS and FF) | 8 ps uncertainty | met: +15.6 ps at SS, +18.9 ps at TT, +10.0 ps at FF | clean_v5 |
+| scan shift mode | 100 MHz, full scan | setup +1.04 ns at SS, hold as in the functional mode; 16 chains (15 x 1,030 and 62 flops) shift 0 wrong bits in simulation (own check) | clean_v5 |
+| port budgets | 560, 440/500 ps and 2.0 ns | met: constrained from the mean clock arrival; every one of the 5,695 port registers within 62.5 ps of it (worst 39.4 ps) | clean_v5 |
+| outline | 1:1.3, 46% utilization, die at most 37,120 um2 | die 168.966 x 219.656 um (1:1.300, 37,114 um2), core 164.646 x 215.190 um at 46.04% | clean_v5 |
+| signal layers | M1 to M7, a third of M7 reserved | M2 to M7 used; 3.2 um of every 9.6 um of M7 reserved | clean_v5 |
+| SLVT share | at most 35% of cells | 10.45% (6,744 of 64,519 cells, own check) | clean_v5 |
+| static IR drop | at most 3% a rail | met: 2.17% (15.2 mV) on VSS, 1.77% on VDD | clean_v5 |
+| DRC and routing | no marker beyond a stock block's | met: no router marker, no deck marker outside the stock classes | clean_v5 |
+| clock-pin slew | 60 ps | met: 49.9 ps at SS and 47.8 ps at FF in both modes, 0 pins over (own check); 44.2 ps at TT (sign-off) | clean_v5 |
 | latency | full line to flit queue in at most 11 cycles | 10 cycles | bench, `+test=latency` |
 | throughput | `flits_per_kcycle` at least 250 | 250 | bench, `+test=workload` |
-| power | | 89.2 mW at the workload | hold_v1 |
-| size | about 48,000 instances, CAM_DEPTH 32 to 64 | 51,578 cells at synthesis, 64,519 placed cells, CAM_DEPTH 32 | hold_v1 |
-| kit-update ECO | no banned cell, macros and pins in place, targets with raised capacitance | met: SIGNOFF PASS with the raised rules; 3,602 banned cells replaced, none left (own check), frozen items kept; setup +57.2 ps at SS, hold +10.5 ps at SS and +10.4 ps at FF, port registers within 40.0 ps, IR 2.21%; clock-pin slew 53.0 ps at SS and 50.2 ps at FF, 0 pins over 60 ps (own check) | hold_v1 |
+| power | | 89.2 mW at the workload | clean_v5 |
+| size | about 48,000 instances, CAM_DEPTH 32 to 64 | 51,578 cells at synthesis, 64,519 placed cells, CAM_DEPTH 32 | clean_v5 |
+| kit-update ECO | no banned cell, macros and pins in place, targets with raised capacitance | met: SIGNOFF PASS with the raised rules; 3,602 banned cells replaced, none left (own check), frozen items kept; setup +57.2 ps at SS, hold +10.5 ps at SS and +10.4 ps at FF, port registers within 40.0 ps, IR 2.21%; clock-pin slew 53.0 ps at SS and 50.2 ps at FF, 0 pins over 60 ps (own check) | clean_v5 |
 
 ## Status
 
@@ -86,7 +84,7 @@ Closed: the specification and interface, the protocol models, the RTL at full
 size, the testbench (12 runs), mutants and coverage on the RTL, synthesis,
 floorplan, power grid, scan, placement, clock tree, routing, the repair after
 routing, fill, GDS, the hand-off views and the kit-update ECO. On the block
-the sign-off command passes every check (28 passed, run hold_v1): bench,
+the sign-off command passes every check (28 passed, run clean_v5): bench,
 gate-level simulation, equivalence, structure, crossings, placement, grid,
 macros, LVS as far as the kit allows, parasitics, setup and hold in both
 modes at SS, TT and FF, port budgets and port-register skew, clocks,
@@ -138,13 +136,9 @@ paths and 13.0 ps on the packer paths, both within their slack
 the ECO database are committed in views/eco (run hold_v1's) and checked by
 the ECO's sign-off ([[rebuilt]]).
 
-Open: a whole `make signoff` of the current commit from a clean checkout,
-which would show that it rebuilds the committed ECO views ([[rebuilt]]) and
-the figures above; runs clean_v3 and clean_v4 showed the flow up to the
-second repair round, and the kit ECO after it, repeating byte for byte, but
-not with the third round. `make signoff` takes about 4 hours on 8 threads
-(estimate from the stage times of runs clean_v3 and hold_v1), against an
-aim of about three; the DRT-1231 stops take about 45 minutes of it. The
+Open: `make signoff` takes 3 h 54 min on 8 threads (run clean_v5), against
+an aim of about three hours. Six route sessions stop on DRT-1231 and are
+routed again in the next session, which costs about 45 minutes. The
 block has 64,519 placed cells against about 48,000 planned, of which 6,159
 are hold cells, all HB4xp67. A probe of run hold_v1 (runs/hold_cells.rst)
 puts 3,593 of them on input-port paths: the constraints launch an input at
@@ -191,13 +185,12 @@ bad inputs) and the raise of the wire capacitance (`make raise_check`), and
 runs the sign-off command on `signoff/wcp_eco.toml`. The block's steps and
 the ECO's steps run side by side, each logged to build/wcp/logs/step_NAME.log.
 Each own check has a bad input under tests/cases/ on which it fails. Only
-SIGNOFF PASS counts as passed. In run clean_v3 on 8 threads the stages up to
-the clock tree took 12 minutes, global route and repair 22 minutes, the
-detailed route 35 minutes (22.6 GB), the first two repair rounds 52 minutes
-with five route sessions; in run hold_v1 the third round took 21 minutes
-with two route sessions and the final stage 4 minutes; the block's steps
-and the ECO's steps, side by side, take about 1 h 40 min
-(runs/clean_v3.rst), about 4 hours in all.
+SIGNOFF PASS counts as passed. In run clean_v5 on 8 threads
+(runs/clean_v5.rst), the stages up to the clock tree took 12 minutes,
+global route and repair 17 minutes and the detailed route 29 minutes
+(22.6 GB). The three repair rounds took 73 minutes with seven route
+sessions, and the final stage and GDS 3 minutes. The block's steps and the
+ECO's steps, side by side, took 94 minutes, and the whole run 3 h 54 min.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `route`, `final`, `gds`, `views` (abstract LEF, Liberty at the slow and fast
