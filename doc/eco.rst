@@ -209,5 +209,7 @@ the SS view and 87 of the FF view, because the detailed router gave a
 slightly different closed block in the two runs (runs/clean_v2.rst). The
 detailed route now runs in a session of its own, and two clean runs of that
 flow (clean_v3 and clean_v4, runs/clean_v3.rst) built the same ECO views
-byte for byte; the committed views are now run hold_v1's, and a whole clean
-``make signoff`` of the current commit that rebuilds them has not run yet.
+byte for byte. The committed views are now run hold_v1's. Run clean_v5, a
+whole ``make signoff`` of commit 771c29b on a clean checkout, rebuilt them
+byte for byte, and its ECO sign-off passed [[rebuilt]] against them
+(runs/clean_v5.rst).
