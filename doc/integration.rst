@@ -100,7 +100,7 @@ edge   ports                                       layers
 west   ``req0_*``, ``req1_*``                      M4, M6
 north  ``req2_*``, ``req3_*``                      M5, M7
 east   ``lnk_*``                                   M6
-south  ``ahb_*``, ``clk``, ``hclk``, ``rst_n``,    M5
+south  ``ahb_*``, ``clk``, ``hclk``, ``rst_n``,    M5, M7
        ``hresetn``, ``scan_en``, ``scan_in``,
        ``scan_out``
 =====  ==========================================  ===================
@@ -151,8 +151,8 @@ SPEF         parasitics extracted from the final layout, one file for both
 SDC          constraints of the ``func`` and ``shift`` modes
 ===========  =================================================================
 
-The ECO database is handed off with a list of the instances that the ECO
-changed.
+The ECO database is handed off with the note of the instances that the ECO
+changed, by cell type and count, in the kit-update ECO document (Results).
 
 Scan
 ----

@@ -81,9 +81,11 @@ The port is an AHB-Lite subordinate on ``hclk`` with the usual signals:
 A transfer is started in an address phase with ``ahb_hsel``,
 ``ahb_htrans[1]`` and ``ahb_hready`` high. Every access is a 32-bit word access
 (``ahb_hsize`` = 2) to a word-aligned address. Each started transfer is carried
-to the core clock and takes several ``hclk`` cycles, during which
-``ahb_hreadyout`` is low. The response is OKAY, or ERROR as two cycles in the
-usual way, for:
+to the core clock, with ``ahb_hreadyout`` low meanwhile, and takes at most 7
+``hclk`` cycles from its address phase to the edge that completes it, 5 when
+the bridge is idle. Above 190 MHz the acknowledge can reach the ``hclk`` side
+one edge later, which adds one cycle to each bound. The response is OKAY, or
+ERROR as two cycles in the usual way, for:
 
 - a size other than a word, or an address with ``haddr[1:0]`` not zero,
 - an address at or above 0x020,
@@ -149,9 +151,11 @@ An open entry is closed, and sent as one message, when:
 - a write to its line with other metadata is accepted,
 - it is chosen as a victim,
 - a flush closes it,
-- or at once, when ``CTRL.COMBINE_EN`` is 0. The setting applies to writes
-  that reach the combiner after the register write, so every write accepted
-  after the AHB access that cleared it is sent alone.
+- or at once, while ``CTRL.COMBINE_EN`` is 0: every open entry is closed,
+  and each new entry at once. The setting applies to writes that reach the
+  combiner after the register write, so every write accepted after the AHB
+  access that cleared it is sent alone, unless ``COMBINE_EN`` is set again
+  before that write reaches the combiner.
 
 A closed entry takes no more writes. A line whose byte mask is full is sent as
 MemWr, any other as MemWrPtl with a byte-enable slot. The message carries the
@@ -165,12 +169,15 @@ the close.
 
 Writing 1 to ``CTRL.FLUSH`` closes every entry written by a request accepted
 before the AHB access that wrote ``FLUSH`` completed (the ``hclk`` edge at which
-``ahb_hreadyout`` returns high). Entries of writes accepted shortly after that
-edge may be closed too, and later writes open new entries. This holds while
-``hclk`` runs at 115 MHz or faster.
+``ahb_hreadyout`` returns high). Entries of writes accepted after that edge
+may be closed too: writes accepted within 24 ``clk`` cycles after that
+edge, or among the next 11 requests accepted after those, may still merge
+into such entries or have their own entries closed. Later writes open new
+entries. This holds while ``hclk`` runs at 115 MHz or faster.
 
-When all entries are in use, or eight reads wait to be sent, the block stops
-accepting until one leaves. A write message waits for a credit. The block may
+A write waits at the combiner's input while no entry is free, and a read
+while eight reads wait to be sent. The requests behind it wait with it, and
+none is lost. A write message waits for a credit. The block may
 hold back a message, but it never loses or repeats one.
 
 Fences
@@ -316,7 +323,8 @@ counts ticks from its allocation. With ``AGE_LIMIT`` not zero, an entry closes
 when its count reaches ``AGE_LIMIT``, which is between
 (``AGE_LIMIT`` - 1) x 2\ :sup:`AGE_SCALE` and
 (``AGE_LIMIT`` + 1) x 2\ :sup:`AGE_SCALE` + 4 cycles after the handshake of
-the write that opened it. ``AGE_LIMIT`` of 0 turns the age close off.
+the write that opened it, plus the cycles that this write waited at the
+combiner's input. ``AGE_LIMIT`` of 0 turns the age close off.
 
 Resets
 ------
@@ -344,6 +352,11 @@ restart at zero, as given for ``lnk_wr_credit``.
 
 While the core is in reset, and until the AHB side has seen its release, a
 pending AHB access ends with ERROR and every new access is answered with ERROR.
+The core logic leaves reset at the second or third rising edge of ``clk``
+after ``rst_n`` rises, and its running state, set one edge later, reaches the
+``hclk`` side through two stages. An access whose address phase is at the
+third rising edge of ``hclk`` after ``rst_n`` rises, or later, is answered
+normally.
 
 After ``rst_n`` rises, ``reqN_ready`` rises within 8 cycles.
 
@@ -375,12 +388,15 @@ merge directly behind the allocation of its entry     merged, the byte mask hold
 fence with writes of its port still in the pipeline   the fence closes those entries too
 flush, fence and age close of one entry in one cycle  the entry is sent once
 fewer than four entries free or waiting to be sent    open entries are closed as victims, one at a time
-all entries in use                                    requests wait at the ports, none is lost
+all entries in use                                    a write waits at the combiner's input with the
+                                                      requests behind it, none is lost
 eight reads waiting                                   a further read waits at the combiner's input, and
                                                       the requests behind it wait with it
-credits at zero                                       write messages wait, reads continue
+credits at zero                                       write messages wait, and reads continue up to the
+                                                      first read that waits on a write of its line
 flit queue full (``lnk_ready`` low)                   the packer and then the combiner wait
 AHB write to ``CTRL.FLUSH`` with traffic              entries of requests accepted before the access
                                                       completed are closed, those of writes accepted
-                                                      shortly after may be, later writes open new ones
+                                                      within the bound in Combining may be, later
+                                                      writes open new ones
 ====================================================  ====================================================

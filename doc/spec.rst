@@ -927,9 +927,10 @@ ECO
 
 After the block closes, the kit update bans SLVT cells with a drive below x1
 and four-input AOI and OAI cells in any Vt, and raises wire capacitance
-by 10% on M1 to M3 and 6% on M4 to M7. In the installed kit this bans 90 cells:
-61 SLVT cells below x1 and 39 four-input AOI and OAI cells (13 functions in
-three Vt), of which 10 are in both groups.
+by 10% on M1 to M3 and 6% on M4 to M7. In the installed kit this bans 103
+cells: 61 SLVT cells below x1 and 52 four-input AOI and OAI cells (13
+functions in each of the LVT, RVT, SLVT and SRAM flavours), of which 10 are in
+both groups.
 
 A script derives the updated Liberty and extraction rules from the installed
 kit into ``build/``. The ECO runs on the closed, routed database. It replaces
@@ -938,8 +939,9 @@ or in LVT, or the AND-OR or OR-AND cell of the same inputs with an inverter.
 It then repairs timing with the raised capacitance and reroutes only the
 touched nets. Macros, pins and the outline stay where they are. The ECO has
 a sign-off configuration of its own with the same limits, a table of what
-is frozen, and the ECO targets. A list of the changed instances is handed off
-with it.
+is frozen, and the ECO targets. The note of the changed instances, by cell
+type and count, in the kit-update ECO document (Results) is handed off with
+it.
 
 Measured figures
 ----------------
