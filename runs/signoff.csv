@@ -10,7 +10,7 @@ wcp,exceptions,14
 wcp,hold_slack_ns,0.010007
 wcp,max_delays_ns,1.25
 wcp,period_ns,1.25
-wcp,power_mw,89.1837
+wcp,power_mw,86.3047
 wcp,setup_slack_ns,0.016366
 wcp,synth_cells,51578
 wcp,timed_endpoints,67990
