@@ -117,8 +117,10 @@ unchanged in ports, pins, pin order, outline, clock tree and M8 and M9. It
 counts against the closed block 7,276 cells added, 3,602 removed, 29 resized
 and 4 moved, and 10,989 nets routed again; setup +57.2 / +214.4 / +295.1 ps
 at SS / TT / FF, hold +10.5 / +18.9 / +10.4 ps, port registers within 40.0
-ps of their mean, clock skew 88.1 ps, IR drop 2.21% on the worse rail,
-89.7 mW at the workload, 68,193 placed cells and 11,150 um2 of cells.
+ps of their mean, clock skew 88.1 ps, 68,193 placed cells and 11,150 um2
+of cells. At SS it takes 2.50% (15.7 mV) of static drop on VSS, the worse rail,
+and 86.8 mW at the workload (run clean_v6, estimates that rest on the macros'
+typical view).
 
 The own checks pass on its ECO database: no banned instance and no macro
 moved (``make eco_check``, with both bad inputs of ``make eco_check_cases``
@@ -186,8 +188,8 @@ hold WNS at SS / FF            +12.9 / +3.6    +10.6 / +10.2
 worst port register off mean   39.9 ps         40.7 ps
 clk mean arrival at SS         370.3 ps        376.4 ps
 clock skew                     86.8 ps         88.5 ps
-static IR drop, worse rail     2.17%           2.21%
-power at the workload          89.2 mW         89.7 mW
+IR drop at TT, worse rail      2.17%           2.21%
+power at the workload, TT      89.2 mW         89.7 mW
 placed cells                   64,464          68,139
 cell area                      10,978 um2      11,144 um2
 =============================  ==============  ===============

@@ -120,14 +120,18 @@ Power
 
 VDD and VSS are the block's vertical M9 straps, which the LEF view gives as
 its supply pins. The top level's grid connects to each strap. The block's
-static drop budget of 3% per rail is measured from its M9 straps, so the
-drop of the top level's grid up to those straps comes on top and must be
-budgeted at the top. The block itself takes 2.17% (15.2 mV) on the worse
-rail with ideal supplies on its M9 straps (sign-off of the closed block, runs
-clean_v1 and hold_v1), which leaves 0.83% of the 3% to the top level if the two must
-share it. The grid was sized for an estimated workload power of 102 mW, or
-162 mA at 0.63 V (the specification, Power grid); sign-off measured 89.2 mW
-at the workload, 60.8 mW of it in the macros (run clean_v1).
+static drop budget is 3% per rail at SS, 18.9 mV of 0.63 V, measured from
+its M9 straps, so the drop of the top level's grid up to those straps comes
+on top and must be budgeted at the top. With ideal supplies on its M9
+straps the ECO database takes 2.50% (15.7 mV) on VSS, the worse rail, at SS, and
+the closed block 2.46% (15.5 mV) on VSS (sign-off, run clean_v6). That
+leaves 0.50% (3.2 mV) of the 3% to the top level if the two must share it. The
+grid was sized for an estimated workload power of 102 mW, or 162 mA at
+0.63 V (the specification, Power grid). Sign-off measured 86.8 mW at the
+workload at SS on the ECO database, and 86.3 mW, 60.8 mW of it in the
+macros, on the closed block (run clean_v6). These power and drop figures
+are estimates, because the macros' power comes from their typical view
+and the stated 1.2 and 2.5 mW.
 
 Hand-off views
 --------------

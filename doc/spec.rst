@@ -963,8 +963,9 @@ SLVT share of cells                                10.46% of 64,464 placed cells
 ``flits_per_kcycle`` (workload run)                250 (bench_rtl)
 latency, link edge minus 6 (latency run)           10 cycles (bench_rtl)
 smallest credit count that keeps 250 flits         not yet measured
-power at the workload                              89.2 mW, 60.8 mW in the macros (clean_v1)
-static IR drop, worst of VDD and VSS               VSS 2.17% (clean_v1)
+power at the workload, SS                          86.3 mW, 60.8 mW in the macros, estimate
+                                                   (clean_v6)
+static IR drop at SS, worst of VDD and VSS         VSS 2.46% (15.5 mV), estimate (clean_v6)
 scan chain lengths                                 15 chains of 1,030 ``clk`` flops, 1 of 62 ``hclk``
                                                    flops (place_cam32)
 =================================================  ======================================================

@@ -46,6 +46,8 @@ hold_v1, sign-off         final       +16.4     0      +10.0  0         0    19,
 hold_v1, ECO sign-off     final       +57.2     0      +10.4  0         0    19,481  clean_v3.rst
 clean_v5, sign-off        final       +16.4     0      +10.0  0         0    19,315  clean_v5.rst
 clean_v5, ECO sign-off    final       +57.2     0      +10.4  0         0    19,481  clean_v5.rst
+clean_v6, sign-off        final       +16.4     0      +10.0  0         0    19,315  clean_v6.rst
+clean_v6, ECO sign-off    final       +57.2     0      +10.4  0         0    19,481  clean_v6.rst
 ========================  ==========  ========  =====  =====  ========  ===  ======  ====================
 
 Hold figures are the fast corner's. The trial's detailed route stopped on

@@ -26,7 +26,7 @@ wcp_eco,exceptions,14
 wcp_eco,hold_slack_ns,0.010423
 wcp_eco,max_delays_ns,1.25
 wcp_eco,period_ns,1.25
-wcp_eco,power_mw,89.7162
+wcp_eco,power_mw,86.7543
 wcp_eco,setup_slack_ns,0.057244
 wcp_eco,synth_cells,51578
 wcp_eco,timed_endpoints,67990

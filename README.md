@@ -14,23 +14,24 @@ AHB-Lite on the fabric clock. The block is one flat level, `wcp`, on ASAP7 at
 The picture is the kit-update ECO's final layout from run clean_v5, drawn
 by scripts/layout_picture.py; runs/final.png is the closed block's.
 
-Release 1.1 takes its figures from run clean_v5 (runs/clean_v5.rst). That
-run was a whole `make signoff` of commit 771c29b on a fresh clone with an
-empty build folder, and all 13 of its steps passed in 3 h 54 min. The block
-gives SIGNOFF PASS (28 passed), and its kit-update ECO gives SIGNOFF PASS
-(30 passed). In the ECO's sign-off, [[rebuilt]] compared the views that
-the run rebuilt with those committed in views/eco, and they were equal.
-`signoff run --release` on both, on the run's databases, gives SIGNOFF PASS
-(29 passed on the block, 31 on the ECO). Release 1.1 is the commit that
-records this run, tagged v1.1. After commit 771c29b it changes no flow
-file, only records and notes.
+The figures below come from run clean_v6 (runs/clean_v6.rst), a whole
+`make signoff` of commit 319f336 on a fresh clone with an empty build
+folder, in which all 13 steps passed. The block gives SIGNOFF PASS (28
+passed), and its kit-update ECO gives SIGNOFF PASS (30 passed), with power and the
+static IR drop judged at SS, as the locked limits now require. In the
+ECO's sign-off, [[rebuilt]] compared the views that the run rebuilt with
+those committed in views/eco, and they were equal. Under these limits
+`signoff run --release` on the block gives SIGNOFF PASS (29 passed, on
+commit 620aa6f in the run's build folder). The ECO's release bars were not
+run under them.
 
-The run rebuilt the databases, views and sign-off logs of run hold_v1
-byte for byte, apart from dates in the SPEF and GDS headers
-(runs/clean_v5.rst). Run hold_v1 had built the committed ECO views in a
-copy of run clean_v3's build folder, with the third repair round
-(commit f2ce5a7) added (runs/clean_v3.rst). So the figures below are the
-same in both runs.
+Release 1.1 (tag v1.1) is run clean_v5 (runs/clean_v5.rst) of commit
+771c29b, which built the same databases. Its limits still took power and
+the IR drop at the typical corner (2.17% of 0.70 V), and its release bars
+passed under those limits. Every figure of run clean_v6 but power and IR
+drop equals run clean_v5's. Run clean_v5 had rebuilt the databases, views
+and sign-off logs of run hold_v1 byte for byte, apart from dates in the
+SPEF and GDS headers.
 
 Release 1.0 is commit ada3ff7 (tag v1.0), with figures from run clean_v1
 (runs/clean_v1.rst). A second clean run of that commit (clean_v2)
@@ -52,7 +53,7 @@ review finding or a failing test.
 
 ## Targets and results
 
-Figures come from run clean_v5, and are the same as run hold_v1's:
+Figures come from run clean_v6:
 `signoff run signoff/wcp.toml --record` on
 the block and `signoff run signoff/wcp_eco.toml --record` on the ECO
 (runs/signoff.csv), and the project's own checks where marked. Figures that
@@ -61,22 +62,22 @@ timing view.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz, setup uncertainty 40 ps | met: setup +16.4 ps at SS, +214.2 ps at TT, +298.0 ps at FF, extracted, 5% OCV | clean_v5 |
-| fabric clock | 200 MHz, uncertainty 150 ps | met: every hclk path is inside the slack above; mean hclk arrival 80.4 ps at SS | clean_v5 |
-| hold (SS and FF) | 8 ps uncertainty | met: +15.6 ps at SS, +18.9 ps at TT, +10.0 ps at FF | clean_v5 |
-| scan shift mode | 100 MHz, full scan | setup +1.04 ns at SS, hold as in the functional mode; 16 chains (15 x 1,030 and 62 flops) shift 0 wrong bits in simulation (own check) | clean_v5 |
-| port budgets | 560, 440/500 ps and 2.0 ns | met: constrained from the mean clock arrival; every one of the 5,695 port registers within 62.5 ps of it (worst 39.4 ps) | clean_v5 |
-| outline | 1:1.3, 46% utilization, die at most 37,120 um2 | die 168.966 x 219.656 um (1:1.300, 37,114 um2), core 164.646 x 215.190 um at 46.04% | clean_v5 |
-| signal layers | M1 to M7, a third of M7 reserved | M2 to M7 used; 3.2 um of every 9.6 um of M7 reserved | clean_v5 |
-| SLVT share | at most 35% of cells | 10.45% (6,744 of 64,519 cells, own check) | clean_v5 |
-| static IR drop | at most 3% a rail | met: 2.17% (15.2 mV) on VSS, 1.77% on VDD | clean_v5 |
-| DRC and routing | no marker beyond a stock block's | met: no router marker, no deck marker outside the stock classes | clean_v5 |
-| clock-pin slew | 60 ps | met: 49.9 ps at SS and 47.8 ps at FF in both modes, 0 pins over (own check); 44.2 ps at TT (sign-off) | clean_v5 |
+| core clock | 800 MHz, setup uncertainty 40 ps | met: setup +16.4 ps at SS, +214.2 ps at TT, +298.0 ps at FF, extracted, 5% OCV | clean_v6 |
+| fabric clock | 200 MHz, uncertainty 150 ps | met: every hclk path is inside the slack above; mean hclk arrival 80.4 ps at SS | clean_v6 |
+| hold (SS and FF) | 8 ps uncertainty | met: +15.6 ps at SS, +18.9 ps at TT, +10.0 ps at FF | clean_v6 |
+| scan shift mode | 100 MHz, full scan | setup +1.04 ns at SS, hold as in the functional mode; 16 chains (15 x 1,030 and 62 flops) shift 0 wrong bits in simulation (own check) | clean_v6 |
+| port budgets | 560, 440/500 ps and 2.0 ns | met: constrained from the mean clock arrival; every one of the 5,695 port registers within 62.5 ps of it (worst 39.4 ps) | clean_v6 |
+| outline | 1:1.3, 46% utilization, die at most 37,120 um2 | die 168.966 x 219.656 um (1:1.300, 37,114 um2), core 164.646 x 215.190 um at 46.04% | clean_v6 |
+| signal layers | M1 to M7, a third of M7 reserved | M2 to M7 used; 3.2 um of every 9.6 um of M7 reserved | clean_v6 |
+| SLVT share | at most 35% of cells | 10.45% (6,744 of 64,519 cells, own check) | clean_v6 |
+| static IR drop | at most 3% a rail at SS (18.9 mV) | met, estimate: 2.46% (15.5 mV) on VSS, 2.11% (13.3 mV) on VDD, at SS with ideal supplies on the M9 straps | clean_v6 |
+| DRC and routing | no marker beyond a stock block's | met: no router marker, no deck marker outside the stock classes | clean_v6 |
+| clock-pin slew | 60 ps | met: 49.9 ps at SS and 47.8 ps at FF in both modes, 0 pins over (own check); 44.2 ps at TT (sign-off) | clean_v6 |
 | latency | full line to flit queue in at most 11 cycles | 10 cycles | bench, `+test=latency` |
 | throughput | `flits_per_kcycle` at least 250 | 250 | bench, `+test=workload` |
-| power | | 89.2 mW at the workload | clean_v5 |
-| size | about 48,000 instances, CAM_DEPTH 32 to 64 | 51,578 cells at synthesis, 64,519 placed cells, CAM_DEPTH 32 | clean_v5 |
-| kit-update ECO | no banned cell, macros and pins in place, targets with raised capacitance | met: SIGNOFF PASS with the raised rules; 3,602 banned cells replaced, none left (own check), frozen items kept; setup +57.2 ps at SS, hold +10.5 ps at SS and +10.4 ps at FF, port registers within 40.0 ps, IR 2.21%; clock-pin slew 53.0 ps at SS and 50.2 ps at FF, 0 pins over 60 ps (own check) | clean_v5 |
+| power | | estimate: 86.3 mW at the workload at SS, 60.8 mW of it in the macros | clean_v6 |
+| size | about 48,000 instances, CAM_DEPTH 32 to 64 | 51,578 cells at synthesis, 64,519 placed cells, CAM_DEPTH 32 | clean_v6 |
+| kit-update ECO | no banned cell, macros and pins in place, targets with raised capacitance | met: SIGNOFF PASS with the raised rules; 3,602 banned cells replaced, none left (own check), frozen items kept; setup +57.2 ps at SS, hold +10.5 ps at SS and +10.4 ps at FF, port registers within 40.0 ps, IR 2.50% (15.7 mV) at SS (estimate); clock-pin slew 53.0 ps at SS and 50.2 ps at FF, 0 pins over 60 ps (own check) | clean_v6 |
 
 ## Status
 
@@ -84,7 +85,7 @@ Closed: the specification and interface, the protocol models, the RTL at full
 size, the testbench (12 runs), mutants and coverage on the RTL, synthesis,
 floorplan, power grid, scan, placement, clock tree, routing, the repair after
 routing, fill, GDS, the hand-off views and the kit-update ECO. On the block
-the sign-off command passes every check (28 passed, run clean_v5): bench,
+the sign-off command passes every check (28 passed, run clean_v6): bench,
 gate-level simulation, equivalence, structure, crossings, placement, grid,
 macros, LVS as far as the kit allows, parasitics, setup and hold in both
 modes at SS, TT and FF, port budgets and port-register skew, clocks,
@@ -136,8 +137,9 @@ paths and 13.0 ps on the packer paths, both within their slack
 the ECO database are committed in views/eco (run hold_v1's) and checked by
 the ECO's sign-off ([[rebuilt]]).
 
-Open: `make signoff` takes 3 h 54 min on 8 threads (run clean_v5), against
-an aim of about three hours. Six route sessions stop on DRT-1231 and are
+Open: `make signoff` takes 3 h 54 min on 8 threads (run clean_v5), and
+5 h 12 min on a slower machine (run clean_v6), against an aim of about
+three hours. Six route sessions stop on DRT-1231 and are
 routed again in the next session, which costs about 45 minutes. The
 block has 64,519 placed cells against about 48,000 planned, of which 6,159
 are hold cells, all HB4xp67. A probe of run hold_v1 (runs/hold_cells.rst)
