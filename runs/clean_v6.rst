@@ -49,10 +49,10 @@ all (13:36 to 18:48 UTC).
   run's. The ECO's ``--release`` was not run, for lack of time in the
   session.
 
-Power and static drop at SS, with the typical figures of run clean_v5 (the
-same databases) beside them. Both rest on the macros' typical-only views
-(their clock-pin power and leakage from the one Liberty view, and the
-stated 1.2 and 2.5 mW), so they are estimates:
+Power and static drop at SS, with the typical figures of run clean_v5 (by
+every other figure the same layouts) beside them. Both rest on the macros'
+typical-only views (their clock-pin power and leakage from the one Liberty
+view, and the stated 1.2 and 2.5 mW), so they are estimates:
 
 ===============================  ================  ================
 figure                           clean_v5 (TT)     clean_v6 (SS)
