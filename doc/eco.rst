@@ -33,7 +33,8 @@ file                              content
 A four-input AOI or OAI cell is found from its four inputs and the truth
 table of its function, and a drive below x1 from the cell name. The list
 holds 103 cells: seven four-input AOI and six four-input OAI cells in each of
-the four flavours (LVT, RVT, SLVT and SRAM), and 61 SLVT cells below x1.
+the four flavours (LVT, RVT, SLVT and SRAM), and 61 SLVT cells below x1,
+of which 10 are in both groups.
 ``make raise_check`` extracts the same nets of the closed database with the
 stock and the raised rules and fails unless each net's capacitance rises by
 the share of its wire on each layer group.

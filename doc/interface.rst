@@ -171,9 +171,11 @@ Writing 1 to ``CTRL.FLUSH`` closes every entry written by a request accepted
 before the AHB access that wrote ``FLUSH`` completed (the ``hclk`` edge at which
 ``ahb_hreadyout`` returns high). Entries of writes accepted after that edge
 may be closed too: writes accepted within 24 ``clk`` cycles after that
-edge, or among the next 11 requests accepted after those, may still merge
-into such entries or have their own entries closed. Later writes open new
-entries. This holds while ``hclk`` runs at 115 MHz or faster.
+edge, or among the next 12 writes, reads and fences accepted after those,
+may still merge into such entries or have their own entries closed. A
+further ``FLUSH`` access that starts before this window ends extends it to
+the end of its own window. Later writes open new entries. This holds while
+``hclk`` runs at 115 MHz or faster.
 
 A write waits at the combiner's input while no entry is free, and a read
 while eight reads wait to be sent. The requests behind it wait with it, and
