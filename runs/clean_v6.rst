@@ -46,8 +46,12 @@ all (13:36 to 18:48 UTC).
   commit 620aa6f (this run's runs/signoff.csv rows of the block) on the
   run's build folder, from 17:25 to 18:15 UTC, beside the ECO steps:
   SIGNOFF PASS, 29 passed, its figures line equal to the ``--record``
-  run's. The ECO's ``--release`` was not run, for lack of time in the
-  session.
+  run's.
+* ``signoff run signoff/wcp_eco.toml --release`` on the ECO, in a clone of
+  commit 5e59dfb (documents changed since 620aa6f, no flow input) on the
+  same build folder, from 20:33 to 21:19 UTC: SIGNOFF PASS, 31 passed, with
+  [[rebuilt]] 3 of 3 and its figures line equal to the ``--record`` run's
+  (setup +57.2 ps, hold +10.4 ps, 86.754 mW).
 
 Power and static drop at SS, with the typical figures of run clean_v5 (by
 every other figure the same layouts) beside them. Both rest on the macros'

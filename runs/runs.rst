@@ -78,6 +78,9 @@ session of its own; run clean_v4 repeated it byte for byte. The hold_v1
 rows add the third repair round in a copy of run clean_v3's build folder. The clean_v5
 rows are ``make signoff`` of commit 771c29b on a clean checkout; they
 rebuilt run hold_v1's databases and the committed ECO views byte for byte.
+The clean_v6 rows are ``make signoff`` of commit 319f336 on a clean
+checkout, with power and IR drop judged at SS, and ``--release`` passed on
+both of its databases.
 The
 bench, mutants and
 coverage on the RTL are in bench_rtl.rst.

@@ -21,9 +21,9 @@ passed), and its kit-update ECO gives SIGNOFF PASS (30 passed), with power and t
 static IR drop judged at SS, as the locked limits now require. In the
 ECO's sign-off, [[rebuilt]] compared the views that the run rebuilt with
 those committed in views/eco, and they were equal. Under these limits
-`signoff run --release` on the block gives SIGNOFF PASS (29 passed, on
-commit 620aa6f in the run's build folder). The ECO's release bars were not
-run under them.
+`signoff run --release` gives SIGNOFF PASS on the block (29 passed, on
+commit 620aa6f in the run's build folder) and on the ECO (31 passed, on
+commit 5e59dfb in the same folder). This is release 1.2 (tag v1.2).
 
 Release 1.1 (tag v1.1) is run clean_v5 (runs/clean_v5.rst) of commit
 771c29b, which built the same databases. Its limits still took power and
