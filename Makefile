@@ -123,13 +123,30 @@ include model/model.mk
 early: $(BUILD)/5_place.odb
 	signoff run signoff/wcp.toml --early $(BUILD)/5_place.odb
 
-# the landing checks; each step is counted, and the last line gives the totals
+# the landing checks, in two lanes side by side: the simulations, and synthesis through placement
+# with the checks of the placed design; each step is logged and counted, a step without a result
+# counts as failed, and the last line gives the totals
+CI_LOGS := build/ci
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	lane() { \
+	  for step in "$$@"; do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then result=passed; else result=FAILED; fi; \
+	    echo $$result > $(CI_LOGS)/$$step.result; \
+	    echo "== $$step $$result, $$(( $$(date +%s) - start )) s"; \
+	  done; \
+	}; \
+	lane mutants xcheck & \
+	lane place check_floorplan early & \
+	wait; \
+	passed=0; failed=0; \
 	for step in mutants xcheck place check_floorplan early; do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
-	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	  cat $(CI_LOGS)/$$step.log; \
+	  result=$$(cat $(CI_LOGS)/$$step.result 2>/dev/null || echo FAILED); \
+	  echo "== $$step $$result"; \
+	  if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -170,7 +170,9 @@ It runs the sign-off command on the lock, design, bench, coverage and mutants;
 the four-state simulation; synthesis through placement, which stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply; the floorplan and scan check; and
-`signoff run --early` on the placed database.
+`signoff run --early` on the placed database. The two simulation steps run
+beside synthesis and placement, each step's output goes to build/ci, and the
+logs are printed in order at the end.
 
     make signoff
 
