@@ -23,7 +23,8 @@ ECO's sign-off, [[rebuilt]] compared the views that the run rebuilt with
 those committed in views/eco, and they were equal. Under these limits
 `signoff run --release` gives SIGNOFF PASS on the block (29 passed, on
 commit 620aa6f in the run's build folder) and on the ECO (31 passed, on
-commit 5e59dfb in the same folder). This is release 1.2 (tag v1.2).
+commit 5e59dfb in the same folder). Release 1.2 is run clean_v6 of commit
+319f336 with these two release runs.
 
 Release 1.1 (tag v1.1) is run clean_v5 (runs/clean_v5.rst) of commit
 771c29b, which built the same databases. Its limits still took power and
